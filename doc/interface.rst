@@ -55,8 +55,10 @@ Each reset acts on its own domain alone:
   access is never acknowledged while ``rst_n`` is asserted.
 * ``reg_rst_n`` clears the register port's own side of the handshake and
   its output registers. An access in flight is abandoned and no ``reg_ack``
-  is given for it. The queue runs on unaffected. A new request may start in
-  the first ``reg_clk`` cycle after release.
+  is given for it. The requester is in the same reset domain and holds
+  ``reg_req`` low while ``reg_rst_n`` is asserted. The queue runs on
+  unaffected. A new request may start in the first ``reg_clk`` cycle after
+  release.
 * ``trst_n`` puts the TAP in Test-Logic-Reset with IDCODE selected. A BIST
   program that is running goes on to its end, and its result can be read
   after the TAP is out of reset.
