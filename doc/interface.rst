@@ -619,10 +619,32 @@ TAP instructions (4-bit IR)
      - ``BYPASS``
      - 1 bit
 
+``IDCODE`` reads 0x14C51001.
+
+.. list-table:: IDCODE
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 31:28
+     - Version
+     - 0x1
+   * - 27:12
+     - Part number
+     - 0x4C51
+   * - 11:1
+     - Manufacturer identity
+     - 0x000, until the integrator's JEDEC code is assigned
+   * - 0
+     - Fixed
+     - 1
+
 Memory BIST
 -----------
 
-Writing 1 to ``MBIST_CTRL`` requests a program. It starts only if the queue is
+``MBIST_CTRL`` is a level, and a program is requested on its rise, so write 0
+before you request again. Writing 1 to ``MBIST_CTRL`` requests a program. It starts only if the queue is
 empty and the block is out of reset and the store-set clear. Otherwise the
 request is refused (status bit 3) and the block runs on. Once started, every
 link closes and stays closed after the program, until ``rst_n``, because the
@@ -649,9 +671,17 @@ interleaved by column, so the background bit of every cell of word
    * - column stripes
      - ``column[0]``
 
+The program takes 23,135 ``clk`` cycles from its start to ``done``: one
+clear, 22,528 March operations (256 addresses, 22 operations, four
+backgrounds), the shift of the fail records (150 bits, one every four cycles)
+and a few cycles of pipeline flush. Before it starts, the links close and the
+controller waits 32 cycles for the pipelines to drain.
+
 Each collar records its first failing compare: a fail flag, the address and
 the lowest failing bit. After the program the records are shifted into the
 ``MBIST_DIAG`` register, 15 bits each, in this order from bit 0: store-set
 copy 0, store-set copy 1, then for banks 0 to 3 the even and then the odd
 payload memory. Within a record, bit 0 is the fail flag, bits 8:1 the address
 and bits 14:9 the bit.
+
+``MBIST_DIAG`` reads 0 until the program is done.

@@ -1,0 +1,18 @@
+// Integrated clock gate
+
+module lq_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  // Open the gate in shift through the test enable
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK (clk),
+    .ENA (enable),
+    .SE (scan_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule
