@@ -38,7 +38,7 @@ Clocks and resets
    * - ``reg_rst_n``
      - reset, active low
      - held for at least 4 ``reg_clk`` cycles
-     - Register port reset. Asynchronous assertion, synchronous release.
+     - Register port reset. Sampled through a two-flop synchronizer in ``reg_clk``.
    * - ``trst_n``
      - reset, active low
      - held for at least 2 ``tck`` cycles
@@ -46,13 +46,16 @@ Clocks and resets
 
 Each reset acts on its own domain alone:
 
-* ``rst_n`` clears the queue, every mark, pending report and training
+* ``rst_n`` takes effect, and every link closes, within four ``clk`` cycles
+  after it falls, because it passes a synchronizer and a distribution
+  register. It then clears the queue, every mark, pending report and training
   request, the configuration registers and the event counters. After it is
   released the block clears both copies of the store-set table (256 cycles),
   and every link stays closed (ready low) until that is done. A register
   access that overlaps ``rst_n`` is carried out once the core is out of reset
-  and is acknowledged after that, so it sees the reset values. A register
-  access is never acknowledged while ``rst_n`` is asserted.
+  and is acknowledged after that, so it sees the reset values. An access
+  that was carried out before the reset took effect may still be
+  acknowledged while ``rst_n`` is low.
 * ``reg_rst_n`` clears the register port's own side of the handshake and
   its output registers. An access in flight is abandoned and no ``reg_ack``
   is given for it. The requester is in the same reset domain and holds
@@ -503,7 +506,7 @@ The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
      - ``LOADS_DISPATCHED``
      - RW
      - 0
-     - Loads given a position
+     - Loads whose dispatch response was transferred
    * - 0x05
      - ``LOAD_WRITES``
      - RW
@@ -528,12 +531,12 @@ The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
      - ``STORE_VIOLATIONS``
      - RW
      - 0
-     - Reports with cause 0 accepted by the ROB
+     - Reports with cause 0 transferred that were not stale
    * - 0x0A
      - ``SNOOP_VIOLATIONS``
      - RW
      - 0
-     - Reports with cause 1 accepted by the ROB
+     - Reports with cause 1 transferred that were not stale
    * - 0x0B
      - ``TRAININGS``
      - RW
