@@ -1,0 +1,62 @@
+{
+  "top": "lq_bank",
+  "files": [
+    "rtl/lq_pkg.sv",
+    "rtl/lq_clock_gate.sv",
+    "rtl/lq_mbist_collar.sv",
+    "rtl/lq_ram_rf32x46.sv",
+    "rtl/lq_cam.sv",
+    "rtl/lq_bloom.sv",
+    "rtl/lq_bank_ctrl.sv",
+    "rtl/lq_oldest.sv",
+    "rtl/lq_payload.sv",
+    "rtl/lq_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "mangalore_lq_tb",
+    "files": [
+      "rtl/lq_sync.sv",
+      "rtl/lq_ram_sp256x32.sv",
+      "rtl/lq_alloc.sv",
+      "rtl/lq_wroute.sv",
+      "rtl/lq_fanout.sv",
+      "rtl/lq_merge.sv",
+      "rtl/lq_ssit.sv",
+      "rtl/lq_regs.sv",
+      "rtl/lq_mbist_ctrl.sv",
+      "rtl/lq_tap.sv",
+      "rtl/mangalore_lq.sv",
+      "sim/lq_macro_fault_pkg.sv",
+      "tb/lq_ref_model.sv",
+      "tb/mangalore_lq_tb.sv"
+    ],
+    "instance": "dut.u_bank0",
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random_snoops +seed=2",
+      "+test=collisions",
+      "+test=review",
+      "+test=registers",
+      "+test=resets",
+      "+test=mbist",
+      "+test=mbist_fault"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/lq_ref_model.sv",
+  "macros": ["fakeregfile_32x46"],
+  "platform": "asap7",
+  "flow": {"config": "flow/common.tcl", "sdc": ["flow/sdc/lq_bank.sdc"]},
+  "goal": {"figure": "bench_searches_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,106 @@
+# Load queue bank constraints
+
+# Mode
+# Sign-off sets sdc_mode for each of its modes. The flow reads this file alone and gets func.
+if {![info exists sdc_mode]} {
+  set sdc_mode func
+}
+if {$sdc_mode ni {func shift capture mbist}} {
+  error "sdc_mode must be func, shift, capture or mbist, not $sdc_mode"
+}
+
+# Period
+# The tester shifts clk at 100 MHz.
+if {$sdc_mode eq "shift"} {
+  set clk_period 10000
+} else {
+  set clk_period 1250
+}
+
+# Core clock
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Test mode pins
+if {$sdc_mode eq "shift"} {
+  # Hold scan_en and test_mode high, as the tester does while it shifts
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+} elseif {$sdc_mode eq "capture"} {
+  # Hold scan_en low and test_mode high, as the tester does between shifts
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+} else {
+  # Hold scan_en and test_mode low, as the core ties them in use and in BIST
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# Propagate the clock once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Drivers and loads
+# Timing views are written without drivers, because write_timing_model would add the
+# clock driver's delay to every arc.
+if {![info exists ::writing_timing_model] || !$::writing_timing_model} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the payload register files further, since they have only a typical view
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
+
+# Count port delays from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+
+# Port budgets
+# A bank pin is up to 400 ps of top-level wire from the register that drives or takes it.
+# Probes and snoops come from the top's fan-out register (60 ps clock to output at SS) with
+# nothing in between, so they arrive at 60 + 400 ps plus 40 ps for the wire's derate and the
+# skew between the levels, 500 ps in all. That leaves the filter test 720 ps after the 30 ps
+# uncertainty. filter_enable joins the filter test, so it has the same budget.
+# Every output leaves a register at most 300 ps after the clock, which leaves the top 950 ps
+# for the wire and the four-way merge or the event count. An input that only loads the
+# bank's input register arrives by 750 ps, which covers 300 + 400 ps from a register in
+# another bank (the BIST fail chain) with 50 ps to spare, and leaves 470 ps to reach it.
+set probe_inputs [get_ports {pr0_* pr1_* sn_* filter_enable}]
+set register_inputs [get_ports {rst_n dsp_* rt_* flush_* release_valid lw0_* lw1_* lw2_* bist_*}]
+set register_inputs [get_ports -filter "direction == input" $register_inputs]
+set register_outputs [get_ports {cand_* filter_skip* bist_diag_out}]
+
+# Probes and snoops
+set_input_delay {*}$clk_outside -max 500 $probe_inputs
+set_input_delay {*}$clk_outside -min 0 $probe_inputs
+
+# Dispatch, retire, load writes and the BIST bus
+set_input_delay {*}$clk_outside -max 750 $register_inputs
+set_input_delay {*}$clk_outside -min 0 $register_inputs
+
+# Candidate, filter events and the BIST fail chain
+set_output_delay {*}$clk_outside -max 950 $register_outputs
+set_output_delay {*}$clk_outside -min 0 $register_outputs
+
+# Scan
+# The top's scan pins have 8 ns each way, and the top's wire to a bank takes up to 400 ps more.
+set_input_delay {*}$clk_outside -max 8400 [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in* scan_en test_mode}]
+set_output_delay {*}$clk_outside -max 8400 [get_ports scan_out*]
+set_output_delay {*}$clk_outside -min 0 [get_ports scan_out*]
+if {$sdc_mode ne "shift"} {
+  # Hold scan_in outside shift, where no flop samples it because scan_en is low
+  set_case_analysis 0 [get_ports scan_in*]
+
+  # Leave scan_out untimed outside shift, because the tester strobes it only while shifting
+  set_false_path -to [get_ports scan_out*]
+}

@@ -1,0 +1,75 @@
+# Load queue bank partition
+include = "signoff/lq_bank.limits.toml"
+design = "designs/lq_bank.json"
+patience = 2
+
+[files]
+synth = "build/lq_bank/synth.v"
+odb = "build/lq_bank/final.odb"
+gds = "build/lq_bank/final.gds"
+
+# Port budgets of the partition, derived in its constraints
+# Probes and snoops come straight from the top's fan-out register over up to 400 ps of wire.
+[[timing.port]]
+name = ["pr0_*", "pr1_*", "sn_*", "filter_enable"]
+input_ns = [0.0, 0.5]
+
+# Inputs that load the bank's input register
+[[timing.port]]
+name = ["rst_n", "dsp_*", "rt_*", "flush_*", "release_valid", "lw0_*", "lw1_*", "lw2_*", "bist_*"]
+input_ns = [0.0, 0.75]
+
+# Outputs, each driven from a register
+[[timing.port]]
+name = ["cand_*", "filter_skip*", "bist_diag_out"]
+output_ns = [0.0, 0.95]
+
+# Scan pins, timed in shift with the top's wire added to its 8 ns
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["shift"]
+input_ns = [0.0, 8.4]
+output_ns = [0.0, 8.4]
+
+# Modes, each from the bank's constraints with its own setting
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/lq_bank.sdc"]
+vars = { sdc_mode = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/lq_bank.sdc"]
+vars = { sdc_mode = "shift" }
+
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/lq_bank.sdc"]
+vars = { sdc_mode = "capture" }
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/sdc/lq_bank.sdc"]
+vars = { sdc_mode = "mbist" }
+
+# Payload register files, with the project's own model
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/fakeregfile_32x46.sv"]
+
+# Store-set SRAM, simulated in the top's bench around the bank
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches on the scan chains hold each chain's data for half a cycle where it leaves the partition"
