@@ -39,14 +39,20 @@ module lq_fanout
 
   always_comb begin
     for (int p = 0; p < PROBES; p++) begin
+      logic [LQ_POS_BITS-1:0] pos;
       logic [EPOCH_BITS-1:0] store_rank;
-      store_rank = probe_pos[p][LQ_POS_BITS-1 -: EPOCH_BITS] - head_epoch;
+      logic [LQ_BANKS-1:0] bank_send;
+      logic [LQ_BANKS-1:0][ENTRY_BITS-1:0] bank_entry;
+      pos = probe_pos[p];
+      store_rank = pos[LQ_POS_BITS-1 -: EPOCH_BITS] - head_epoch;
       for (int b = 0; b < LQ_BANKS; b++) begin
         logic [EPOCH_BITS-1:0] rank;
         rank = EPOCH_BITS'(bank_rank[b]);
-        send[p][b] = probe_valid[p] && bank_busy[b] && (rank >= store_rank);
-        first_entry[p][b] = (rank == store_rank) ? probe_pos[p][ENTRY_BITS-1:0] : '0;
+        bank_send[b] = probe_valid[p] && bank_busy[b] && (rank >= store_rank);
+        bank_entry[b] = (rank == store_rank) ? pos[ENTRY_BITS-1:0] : '0;
       end
+      send[p] = bank_send;
+      first_entry[p] = bank_entry;
     end
   end
 

@@ -79,7 +79,7 @@ module lq_merge
       cut_timer <= '0;
     end else begin
       for (int b = 0; b < LQ_BANKS; b++) begin
-        release_history[b] <= {release_history[b][KILL_WINDOW-2:0], kill_all[b]};
+        release_history[b] <= (release_history[b] << 1) | KILL_WINDOW'(kill_all[b]);
       end
       if (flush_taken)
         cut_timer <= WINDOW_BITS'(KILL_WINDOW);

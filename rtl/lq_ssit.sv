@@ -139,6 +139,10 @@ module lq_ssit
   assign copy1_enable = write_enable || dispatch_read;
   assign write_data = clear_busy ? '0 : merged;
 
+  logic [SSIT_INDEX_BITS-1:0] head_index;
+
+  assign head_index = queue_index[queue_head];
+
   always_comb begin
     if (clear_busy) begin
       copy0_addr = clear_addr;
@@ -147,7 +151,7 @@ module lq_ssit
       copy0_addr = work_index[SSIT_INDEX_BITS-1:LANE_BITS];
       copy1_addr = work_index[SSIT_INDEX_BITS-1:LANE_BITS];
     end else if (pop) begin
-      copy0_addr = queue_index[queue_head][SSIT_INDEX_BITS-1:LANE_BITS];
+      copy0_addr = head_index[SSIT_INDEX_BITS-1:LANE_BITS];
       copy1_addr = read_index1[SSIT_INDEX_BITS-1:LANE_BITS];
     end else begin
       copy0_addr = read_index0[SSIT_INDEX_BITS-1:LANE_BITS];

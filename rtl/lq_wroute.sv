@@ -30,16 +30,22 @@ module lq_wroute
 
   // Find the bank of each write, and drop a write that a flush of the same cycle removes
   logic [PIPES-1:0][LQ_BANKS-1:0] route;
+  logic [PIPES-1:0][ENTRY_BITS-1:0] write_entry;
 
   always_comb begin
     for (int p = 0; p < PIPES; p++) begin
+      logic [LQ_POS_BITS-1:0] pos;
       logic [ENTRY_BITS-1:0] entry;
-      entry = write_pos[p][ENTRY_BITS-1:0];
+      logic [LQ_BANKS-1:0] bank_route;
+      pos = write_pos[p];
+      entry = pos[ENTRY_BITS-1:0];
+      write_entry[p] = entry;
       for (int b = 0; b < LQ_BANKS; b++) begin
-        route[p][b] = write_valid[p] && bank_busy[b] &&
-                      (bank_epoch[b] == write_pos[p][LQ_POS_BITS-1 -: EPOCH_BITS]) &&
+        bank_route[b] = write_valid[p] && bank_busy[b] &&
+                      (bank_epoch[b] == pos[LQ_POS_BITS-1 -: EPOCH_BITS]) &&
                       !flush_all[b] && !(kill_from_bank[b] && (entry >= kill_from_entry));
       end
+      route[p] = bank_route;
     end
   end
 
@@ -53,9 +59,7 @@ module lq_wroute
   end
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < PIPES; p++) begin
-      lw_entry[p] <= write_pos[p][ENTRY_BITS-1:0];
-    end
+    lw_entry <= write_entry;
     lw_line <= write_line;
     lw_mask <= write_mask;
   end
