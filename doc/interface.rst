@@ -7,7 +7,7 @@ have already executed, marks the loads that must be replayed, and reports the
 oldest of them to the reorder buffer (ROB). This page gives what you see at
 the pins and at the register port, cycle by cycle, so that the block can be
 verified from it alone. Sizes come from the package ``lq_pkg``
-(``LQ_ENTRIES`` = 64, so a position is 10 bits).
+(``LQ_ENTRIES`` = 48, so a position is 10 bits).
 
 Clocks and resets
 -----------------
@@ -148,7 +148,7 @@ Dispatch from rename (north edge, 500 ps)
 Responses come in the order of the dispatch transfers, one per transfer, three
 cycles after the transfer when nothing stalls. A transfer that carries two
 loads gets two consecutive positions, which may lie in two epochs
-(``{e, 63}`` and ``{e+1, 0}``). The store-set ID of a load is the table entry
+(``{e, 47}`` and ``{e+1, 0}``). The store-set ID of a load is the table entry
 at ``ssit_index(pc)`` (package ``lq_pkg``: ``pc[11:2] ^ pc[21:12]``) as it
 stood when the load's response was formed. Dispatch stalls while no bank is
 free, while a training write holds the table, and while the response output is

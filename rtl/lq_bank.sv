@@ -6,7 +6,6 @@ module lq_bank
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    scan_en,
-  input  logic                    test_mode,
   input  logic [5:0]              scan_in,
   output logic [5:0]              scan_out,
   input  logic                    filter_enable,

@@ -3,7 +3,7 @@
 package lq_pkg;
 
   // Queue geometry
-  localparam int LQ_ENTRIES   = 64;
+  localparam int LQ_ENTRIES   = 48;
   localparam int LQ_BANKS     = 4;
   localparam int ENTRY_BITS   = $clog2(LQ_ENTRIES);
   localparam int EPOCH_BITS   = 4;

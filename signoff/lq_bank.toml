@@ -11,12 +11,12 @@ gds = "build/lq_bank/final.gds"
 # Port budgets of the partition, derived in its constraints
 # Probes and snoops come straight from the top's fan-out register over up to 400 ps of wire.
 [[timing.port]]
-name = ["pr0_*", "pr1_*", "sn_*", "filter_enable"]
+name = ["pr0_*", "pr1_*", "sn_*", "filter_enable", "lw0_*", "lw1_*", "lw2_*"]
 input_ns = [0.0, 0.5]
 
 # Inputs that load the bank's input register
 [[timing.port]]
-name = ["rst_n", "dsp_*", "rt_*", "flush_*", "release_valid", "lw0_*", "lw1_*", "lw2_*", "bist_*"]
+name = ["rst_n", "dsp_*", "rt_*", "flush_*", "release_valid", "bist_*"]
 input_ns = [0.0, 0.75]
 
 # Outputs, each driven from a register
@@ -26,7 +26,7 @@ output_ns = [0.0, 0.95]
 
 # Scan pins, timed in shift with the top's wire added to its 8 ns
 [[timing.port]]
-name = ["scan_*", "test_mode"]
+name = ["scan_*"]
 modes = ["shift"]
 input_ns = [0.0, 8.4]
 output_ns = [0.0, 8.4]

@@ -24,17 +24,14 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Test mode pins
 if {$sdc_mode eq "shift"} {
-  # Hold scan_en and test_mode high, as the tester does while it shifts
+  # Hold scan_en high, as the tester does while it shifts
   set_case_analysis 1 [get_ports scan_en]
-  set_case_analysis 1 [get_ports test_mode]
 } elseif {$sdc_mode eq "capture"} {
-  # Hold scan_en low and test_mode high, as the tester does between shifts
+  # Hold scan_en low, as the tester does between shifts
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 1 [get_ports test_mode]
 } else {
-  # Hold scan_en and test_mode low, as the core ties them in use and in BIST
+  # Hold scan_en low, as the core ties it in use and in BIST
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
 }
 
 # Propagate the clock once the tree is built
@@ -69,13 +66,15 @@ set clk_outside [at_mean_arrival clk]
 # Probes and snoops come from the top's fan-out register (60 ps clock to output at SS) with
 # nothing in between, so they arrive at 60 + 400 ps plus 40 ps for the wire's derate and the
 # skew between the levels, 500 ps in all. That leaves the filter test 720 ps after the 30 ps
-# uncertainty. filter_enable joins the filter test, so it has the same budget.
+# uncertainty. filter_enable joins the filter test, so it has the same budget. Load-pipe
+# writes come from the top's route register in the same way and also feed the filter test's
+# bypass in that cycle, so they get the probes' budget too.
 # Every output leaves a register at most 300 ps after the clock, which leaves the top 950 ps
 # for the wire and the four-way merge or the event count. An input that only loads the
 # bank's input register arrives by 750 ps, which covers 300 + 400 ps from a register in
 # another bank (the BIST fail chain) with 50 ps to spare, and leaves 470 ps to reach it.
-set probe_inputs [get_ports {pr0_* pr1_* sn_* filter_enable}]
-set register_inputs [get_ports {rst_n dsp_* rt_* flush_* release_valid lw0_* lw1_* lw2_* bist_*}]
+set probe_inputs [get_ports {pr0_* pr1_* sn_* filter_enable lw0_* lw1_* lw2_*}]
+set register_inputs [get_ports {rst_n dsp_* rt_* flush_* release_valid bist_*}]
 set register_inputs [get_ports -filter "direction == input" $register_inputs]
 set register_outputs [get_ports {cand_* filter_skip* bist_diag_out}]
 
@@ -93,8 +92,8 @@ set_output_delay {*}$clk_outside -min 0 $register_outputs
 
 # Scan
 # The top's scan pins have 8 ns each way, and the top's wire to a bank takes up to 400 ps more.
-set_input_delay {*}$clk_outside -max 8400 [get_ports {scan_in* scan_en test_mode}]
-set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}$clk_outside -max 8400 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$clk_outside -max 8400 [get_ports scan_out*]
 set_output_delay {*}$clk_outside -min 0 [get_ports scan_out*]
 if {$sdc_mode ne "shift"} {
