@@ -25,39 +25,83 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0},
-    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": true},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "mangalore_lq_tb",
-    "files": ["sim/lq_macro_fault_pkg.sv", "tb/lq_ref_model.sv", "tb/mangalore_lq_tb.sv"],
+    "files": [
+      "sim/lq_macro_fault_pkg.sv",
+      "tb/lq_ref_model.sv",
+      "tb/mangalore_lq_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=random +seed=1",
-      "+test=random_snoops +seed=2",
+      "+test=workload +seed=1",
+      "+test=random +seed=2",
+      "+test=random_snoops +seed=3",
+      "+test=random_short +seed=5",
       "+test=collisions",
       "+test=review",
       "+test=registers",
-      "+test=resets",
+      "+test=resets +seed=21 +verilator+rand+reset+2 +verilator+seed+21",
       "+test=mbist",
       "+test=mbist_fault"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/lq_ref_model.sv",
-  "macros": ["lq_bank", "fakeregfile_32x46", "fakeram7_256x32"],
+  "macros": [
+    "lq_bank",
+    "fakeregfile_32x46",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/common.tcl", "sdc": ["flow/sdc/mangalore_lq.sdc"]},
-  "goal": {"figure": "bench_searches_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/common.tcl",
+    "sdc": [
+      "flow/sdc/mangalore_lq.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_searches_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -14,9 +14,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "mangalore_lq_tb",
     "files": [
@@ -38,25 +46,39 @@
     "instance": "dut.u_bank0",
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=random +seed=1",
-      "+test=random_snoops +seed=2",
+      "+test=workload +seed=1",
+      "+test=random +seed=2",
+      "+test=random_snoops +seed=3",
+      "+test=random_short +seed=5",
       "+test=collisions",
       "+test=review",
       "+test=registers",
-      "+test=resets",
+      "+test=resets +seed=21 +verilator+rand+reset+2 +verilator+seed+21",
       "+test=mbist",
       "+test=mbist_fault"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/lq_ref_model.sv",
-  "macros": ["fakeregfile_32x46"],
+  "macros": [
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/common.tcl", "sdc": ["flow/sdc/lq_bank.sdc"]},
-  "goal": {"figure": "bench_searches_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/common.tcl",
+    "sdc": [
+      "flow/sdc/lq_bank.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_searches_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -55,7 +55,8 @@ Each reset acts on its own domain alone:
   access that overlaps ``rst_n`` is carried out once the core is out of reset
   and is acknowledged after that, so it sees the reset values. An access
   that was carried out before the reset took effect may still be
-  acknowledged while ``rst_n`` is low.
+  acknowledged while ``rst_n`` is low, up to five ``reg_clk`` cycles after it
+  falls.
 * ``reg_rst_n`` clears the register port's own side of the handshake and
   its output registers. An access in flight is abandoned and no ``reg_ack``
   is given for it. The requester is in the same reset domain and holds
