@@ -359,9 +359,11 @@ report is held on ``vio_`` (``vio_valid`` high and ``vio_ready`` low). While a
 report is held the new one waits, and it is shown no later than the cycle
 after the held report is transferred.
 
-When a report for load X is transferred, the block owes it a flush: from then
-on it shows no report at or after X until a flush at or before X, or a retire
-of X, is transferred.
+When a report for load X is transferred and it is not stale (ROB contract,
+rule 2), the block owes it a flush. From the next cycle on it shows no report
+at or after X until a flush at or before X, or a retire of X, is transferred
+in the cycle of the report's transfer or later. A stale report that is
+transferred creates no owed flush.
 
 ROB contract
 ~~~~~~~~~~~~
@@ -410,8 +412,8 @@ Requests that meet
      - The search sees the write and marks the load if it is younger and overlaps.
    * - Two load writes to one entry in one cycle
      - The highest-numbered load pipe's address is kept. Rename never issues this.
-   * - A search and the retirement of a matching load in one cycle
-     - The mark may be set. The report, if shown, is stale and the ROB discards it.
+   * - A search and a flush that removes a matching load, in one cycle
+     - The mark may be set. A report for the load, if shown in the cycle of the flush or the next, is stale and the ROB discards it. A retire in the cycle of a search that could mark the load is excluded by the ROB contract, rule 4.
    * - Store probe and snoop marking one load
      - Both marks are kept. The report gives cause 0 (store).
    * - Two probes marking one load in one cycle

@@ -97,15 +97,22 @@ First synthesis
 bypass all scale with it. It is planned at 64, and 48 to 72 are accepted. If
 the partition comes out well above its estimate, lower it toward 48. Above 64
 the payload moves to two ``fakeregfile_64x64`` and a position grows to 11
-bits. The first synthesis gives these figures.
+bits. The first synthesis, the flow's own at the slow corner (``make
+synth-bank``, ``make synth-top``), gave 35,925 cells for ``lq_bank`` at 64
+entries and 29,299 at 48. 48 comes nearest the estimate, so ``LQ_ENTRIES`` is
+48 and a bank holds 48 loads (192 in the queue). The partition is still about
+17% above its estimate, mostly in the CAM's three write ports and the filter's
+bypass, so the planned size of a partition is corrected to 29,300 cells. The
+cell counts include the buffers that synthesis adds (2,677 in ``lq_bank``, 909
+at the top).
 
 =============================================  ===========  ===============
 Figure                                         Estimate     First synthesis
 =============================================  ===========  ===============
-``lq_bank`` cells                              25,000       to be measured
-``mangalore_lq`` cells outside the partitions  10,000       to be measured
-Flops in one ``lq_bank``                       about 3,900  to be measured
-``LQ_ENTRIES``                                 64           to be measured
+``lq_bank`` cells                              25,000       29,299
+``mangalore_lq`` cells outside the partitions  10,000       12,531
+Flops in one ``lq_bank``                       about 3,900  3,240
+``LQ_ENTRIES``                                 64           48
 =============================================  ===========  ===============
 
 Search pipeline
@@ -328,17 +335,22 @@ Scan
 The block has 32 placement-ordered scan chains, six in each partition and
 eight at the top. Chains 0 to 7 are the top's, and chains 8 + 6k to 13 + 6k are
 bank k's. The scan ports are declared in the RTL and the flow stitches the
-chains, whose lengths at each level must lie within 3% of each other. A chain
-ends in a lockup latch, transparent while its clock is low, wherever it leaves
-a partition or changes clock, because the partitions' clock trees and the
-top's are built apart and their skew is not bounded. The TAP's flops are not
-scanned, and the TAP stays in reset while ``test_mode`` is high.
+chains, whose lengths at each level must lie within 3% of each other. A
+lockup latch, transparent while its clock is low, sits wherever a chain
+crosses a partition boundary or changes clock, because the partitions' clock
+trees and the top's are built apart and their skew is not bounded. In a
+partition it opens the chain, between ``scan_in`` and the first flop. A latch
+at the chain's end would change ``scan_out`` only at the falling edge, 5 ns
+into the 10 ns shift cycle, and miss the 8 ns output budget of the test pins
+by about 3.5 ns. At the head it holds the incoming bit for the half cycle that
+protects hold against the upstream chain. The TAP's flops are not scanned,
+and the TAP stays in reset while ``test_mode`` is high.
 
 ================  ======  ===============
 Level             Chains  Flops per chain
 ================  ======  ===============
-``lq_bank``       6       to be measured
-``mangalore_lq``  8       to be measured
+``lq_bank``       6       540
+``mangalore_lq``  8       272 or 273
 ================  ======  ===============
 
 Clock gates use ``ICGx1_ASAP7_75t_R`` through ``lq_clock_gate``, with the test
@@ -373,7 +385,7 @@ they run together.
 ==============================  ===========================  ==============================
 Figure                          Derived                      Measured (testbench, BIST run)
 ==============================  ===========================  ==============================
-Program length, all ten macros  22,528 cycles and overheads  to be measured
+Program length, all ten macros  22,528 cycles and overheads  23,201 (at most)
 ==============================  ===========================  ==============================
 
 The backgrounds (solid, checkerboard, row stripes and column stripes) are

@@ -120,6 +120,7 @@ package lq_ref_model_pkg;
     train_event_t ssit_events[$];
     longint train_times[$];
     bit training_enable;
+    bit training_unsure;
     longint last_train_enqueued;
 
     // Report tracking
@@ -161,7 +162,6 @@ package lq_ref_model_pkg;
       printed = 0;
       max_latency = 0;
       latency_samples = 0;
-      training_enable = 1;
       trace = 0;
       reset(0);
       clear_statistics();
@@ -205,6 +205,8 @@ package lq_ref_model_pkg;
       ssit_events.delete();
       train_times.delete();
       last_train_enqueued = -1000;
+      training_enable = 1;
+      training_unsure = 0;
       prev_valid = 0;
       prev_ready = 0;
       show_start = -1;
@@ -471,15 +473,19 @@ package lq_ref_model_pkg;
       entry.index = index;
       entry.enqueued = at;
       entry.value = target.ssid;
-      entry.sure = (recent <= 4);
+      entry.sure = (recent <= 4) && !training_unsure;
       ssit_events.push_back(entry);
       if (trace)
         $display("[%0d] training request: load %03h pc %010h index %03h ID %02h%s", at, target.pos(), target.pc, index,
-                 target.ssid, entry.sure ? "" : " (queue may be full)");
+                 target.ssid, training_unsure ? " (training may be disabled)" : entry.sure ? "" : " (queue may be full)");
+      last_train_enqueued = at;
+
+      // Count only requests that training surely took, as neither counter sees a refused one
+      if (training_unsure)
+        return;
       train_requests++;
       if (entry.sure)
         train_sure++;
-      last_train_enqueued = at;
     endfunction
 
     // Violation output, sampled every cycle after the other transfers
@@ -563,7 +569,7 @@ package lq_ref_model_pkg;
               owed_valid = 1;
               owed_seq = target.seq;
             end
-            if (cause == CAUSE_STORE && target.violated && training_enable)
+            if (cause == CAUSE_STORE && target.violated && (training_enable || training_unsure))
               enqueue_training(at, target);
             foreach (obligations[k])
               if (obligations[k].target.seq >= target.seq)

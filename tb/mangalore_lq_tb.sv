@@ -2683,7 +2683,20 @@ module mangalore_lq_tb;
     lq_load first;
     longint released;
     traffic_for(300 + random_below(300));
-    reg_write(REG_CTRL, 32'h3);
+
+    // Turn training off under traffic
+    // The write can land in any clk cycle between the rise of reg_req and the rise of reg_ack,
+    // so a store report taken in that window may or may not train.
+    fork
+      reg_write(REG_CTRL, 32'h3);
+      begin
+        wait (reg_req);
+        model.training_unsure = 1;
+        wait (reg_ack);
+        model.training_enable = 0;
+        model.training_unsure = 0;
+      end
+    join
     reg_write(REG_SNOOPS, 32'h55);
     pulse_rst_n(length);
     traffic_off();
