@@ -1,0 +1,67 @@
+# Partition views for the top
+
+source [file dirname [info script]]/common.tcl
+set corner $::env(CORNER)
+set database $::env(VIEW_DB)
+
+# Read the constraints without input drivers, which the model would add to every arc
+# Each corner is written in a session of its own, because with several corners
+# loaded every view gets the slow corner's clock to output.
+set ::writing_timing_model 1
+set ::clock_tree_built [expr {[file tail $database] ne "place.odb"}]
+open_stage $database $corner
+
+# Take parasitics from the wires where they exist
+if {[file tail $database] in {route.odb final.odb}} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  puts "abstract: extracted parasitics of the routed wires"
+} else {
+  estimate_parasitics -placement
+}
+
+# Write the timing model of this corner
+write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib
+puts "abstract: wrote $build/${design}_$corner.lib from $database"
+
+# Write the abstract once, with the slow corner
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/$design.lef
+
+  # Open the M6 corridor along the pin edge in the abstract
+  # The bloated abstract blocks every layer that the partition uses. The top
+  # routes east to west on M6 within the corridor, where the partition's own
+  # routing leaves only its supply straps, which the abstract keeps as pins.
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die [[ord::get_db_block] getDieArea]
+  set corridor_bottom [format %.3f [expr {double([$die yMax]) / $dbu - $corridor_depth}]]
+  set channel [open $build/$design.lef]
+  set lines [split [read $channel] \n]
+  close $channel
+  set in_obstruction 0
+  set layer ""
+  set edited 0
+  set result {}
+  foreach line $lines {
+    set word [string trim $line]
+    if {$word eq "OBS"} {
+      set in_obstruction 1
+    } elseif {$word eq "END"} {
+      set in_obstruction 0
+    }
+    regexp {^\s*LAYER\s+(\S+)} $line -> layer
+    if {$in_obstruction && $layer eq $corridor_layer &&
+        [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> lead x1 y1 x2 y2] &&
+        $y2 > $corridor_bottom} {
+      set line "${lead}$x1 $y1 $x2 $corridor_bottom ;"
+      incr edited
+    }
+    lappend result $line
+  }
+  if {$edited == 0} {
+    error "abstract: no $corridor_layer obstruction to open for the corridor"
+  }
+  set channel [open $build/$design.lef w]
+  puts -nonewline $channel [join $result \n]
+  close $channel
+  puts "abstract: wrote $build/$design.lef with $corridor_layer open above y = $corridor_bottom um"
+}

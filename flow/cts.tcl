@@ -1,0 +1,135 @@
+# Clock tree
+
+source [file dirname [info script]]/common.tcl
+open_stage $build/place.odb $timing_corners
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set started [clock seconds]
+
+# Route clocks from M4 up
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+
+# Take the SRAM clock pins off the clock nets
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before the registers around them, so each pin joins the register
+# tree after it is built.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $sram_clock_pins $master]} {
+    continue
+  }
+  foreach pin [dict get $sram_clock_pins $master] {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lappend sram_clocks [list $inst $pin [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "cts: took [llength $sram_clocks] SRAM clock pins off the clock nets"
+
+# Build the tree
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+puts "cts: tree built in [expr {[clock seconds] - $started}] s"
+
+# Clock nets below a net, through the tree's buffers
+proc tree_nets {root} {
+  set found {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Whether a net clocks a register
+proc clocks_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Hang each SRAM clock pin on the nearest register leaf of its tree
+foreach entry $sram_clocks {
+  lassign $entry inst pin net_name
+  set iterm [$inst findITerm $pin]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach net [tree_nets [$block findNet $net_name]] {
+    if {![clocks_registers $net]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no register leaf found for [$inst getName]/$pin on $net_name"
+  }
+  $iterm connect $best
+  puts [format "cts: [$inst getName]/$pin on [$best getName], %.1f um from its driver" \
+    [expr {double($best_distance) / $dbu}]]
+}
+
+# Time the built tree
+# The constraints are read again, so that port delays follow the tree's
+# mean arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+release_scan_inputs
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $build/cts_clock.rpt
+report_clock_latency -include_internal_latency -digits 1 >> $build/cts_clock.rpt
+report_clock_arrivals cts_before_repair
+report_stage_timing cts_before_repair $timing_corners
+
+# Repair setup, then hold at every corner, and legalize
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+detailed_placement
+check_placement -verbose
+puts "cts: repair and legalization done in [expr {[clock seconds] - $started}] s"
+
+# Report the tree and timing
+estimate_parasitics -placement
+report_clock_skew -digits 1 >> $build/cts_clock.rpt
+report_clock_latency -include_internal_latency -digits 1 >> $build/cts_clock.rpt
+report_clock_arrivals cts
+report_stage_timing cts $timing_corners
+report_design_area
+write_db $build/cts.odb
+puts "cts: wrote $build/cts.odb in [expr {[clock seconds] - $started}] s"

@@ -1,0 +1,101 @@
+# Power grid
+
+source [file dirname [info script]]/common.tcl
+load_views
+read_db $build/floorplan.odb
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Join every supply pin to its net
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and straps over the cells
+# M5 and M6 straps every 5.4 um (20 rows) leave 85% of M6 tracks to the top's
+# corridor. The first static IR run decides whether the pitch holds.
+if {$is_partition} {
+  define_pdn_grid -name core -voltage_domains CORE -pins M6
+} else {
+  define_pdn_grid -name core -voltage_domains CORE -pins M9
+}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+if {!$is_partition} {
+
+  # Align the mesh to bumps on a 50 um grid, VDD and VSS in a checkerboard
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set width [expr {double([$die xMax]) / $dbu}]
+  set height [expr {double([$die yMax]) / $dbu}]
+  set core_x [expr {double([$core xMin]) / $dbu}]
+  set core_y [expr {double([$core yMin]) / $dbu}]
+  set bump_pitch 50.0
+  set bump_pad 16.0
+  set strap_width 1.6
+  set strap_spacing 4.0
+  set summary [dict create]
+  foreach line [split [string trim [read [open $build/floorplan.txt]]] \n] {
+    dict set summary {*}$line
+  }
+  set notch_x [dict get $summary notch_x]
+  set notch_y [dict get $summary notch_y]
+
+  # Run a VDD and a VSS strap under every bump column and row, and midway
+  set strap_pitch [expr {$bump_pitch / 2}]
+  set first_bump [expr {$bump_pitch / 2}]
+  set vdd_offset [expr {$first_bump - $strap_spacing / 2 - $strap_width - $core_x}]
+  set vdd_offset_y [expr {$first_bump - $strap_spacing / 2 - $strap_width - $core_y}]
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
+  add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing \
+    -pitch $strap_pitch -offset $vdd_offset_y
+  add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
+    -pitch $strap_pitch -offset $vdd_offset
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  # Join the partitions' M6 pins from the M7 straps
+  define_pdn_grid -name partitions -macro -cells $partition -voltage_domains CORE
+  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+  # Record the bumps and their feed points on the M9 straps below each pad
+  set channel [open $build/bumps.txt w]
+  puts $channel "# net x y, then feed points on the net's M9 strap within the pad"
+  for {set column 0} {$first_bump + $column * $bump_pitch + $bump_pad / 2 <= $width} {incr column} {
+    for {set row 0} {$first_bump + $row * $bump_pitch + $bump_pad / 2 <= $height} {incr row} {
+      set x [expr {$first_bump + $column * $bump_pitch}]
+      set y [expr {$first_bump + $row * $bump_pitch}]
+      if {$x + $bump_pad / 2 > $notch_x && $y + $bump_pad / 2 > $notch_y} {
+        continue
+      }
+      set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+      set strap_x [expr {$net eq "VDD" ? $x - ($strap_spacing + $strap_width) / 2 : $x + ($strap_spacing + $strap_width) / 2}]
+      set points {}
+      foreach step {-6 -3 0 3 6} {
+        lappend points [format "\[\"M9\", %.3f, %.3f\]" $strap_x [expr {$y + $step}]]
+      }
+      puts $channel [format "%s %.1f %.1f %s" $net $x $y [join $points ", "]]
+    }
+  }
+  close $channel
+}
+
+# Join the SRAMs' M4 supply pins from the M5 straps
+define_pdn_grid -name memories -macro -cells [list $payload_macro $ssit_macro] \
+  -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid memories -layers {M4 M5}
+
+# Build the grid
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $build/pdn.odb
+puts "pdn: wrote $build/pdn.odb"

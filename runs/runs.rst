@@ -1,0 +1,14 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is setup at the
+slow corner, and "n/a" means that the stage that gives the figure was not
+reached. The record of each run is beside this page.
+
+.. csv-table::
+   :header: "Run", "Commit", "Level", "Stage reached", "WNS (ps)", "TNS (ps)", "Hold (ps)", "Overflow", "DRC count", "Cell area (um2)", "Record"
+
+   "synth-64", "354759f", "lq_bank", "synthesis", "n/a", "n/a", "n/a", "n/a", "n/a", "4,398", "first-synthesis"
+   "synth-48", "a689b16", "lq_bank", "synthesis", "n/a", "n/a", "n/a", "n/a", "n/a", "3,593", "first-synthesis"
+   "place-48", "241efec", "lq_bank", "placement", "+15.1", "0", "n/a", "n/a", "n/a", "3,664", "first-placement"
+   "place-48", "241efec", "mangalore_lq", "placement", "+116.9", "0", "n/a", "n/a", "n/a", "2,012", "first-placement"
