@@ -148,3 +148,9 @@ model:
 
 # Own test benches: scan shift and four-state reset check
 include tests/tests.mk
+
+# Picture of the placed top for the README (doc/images/mangalore_lq_placed.png)
+.PHONY: picture-placed
+picture-placed: $(BUILD)/$(TOP)/place.odb
+	PICTURE_DB=$< PICTURE_PNG=doc/images/mangalore_lq_placed.png \
+	  $(OPENROAD) -python -no_init -exit doc/images/placed_picture.py

@@ -10,5 +10,5 @@ reached. The record of each run is beside this page.
 
    "synth-64", "354759f", "lq_bank", "synthesis", "n/a", "n/a", "n/a", "n/a", "n/a", "4,398", "first-synthesis"
    "synth-48", "a689b16", "lq_bank", "synthesis", "n/a", "n/a", "n/a", "n/a", "n/a", "3,593", "first-synthesis"
-   "place-48", "241efec", "lq_bank", "placement", "+15.1", "0", "n/a", "n/a", "n/a", "3,664", "first-placement"
-   "place-48", "241efec", "mangalore_lq", "placement", "+116.9", "0", "n/a", "n/a", "n/a", "2,012", "first-placement"
+   "place-48", "47f0ddd", "lq_bank", "placement", "+15.1", "0", "n/a", "n/a", "n/a", "3,664", "first-placement"
+   "place-48", "47f0ddd", "mangalore_lq", "placement", "+116.9", "0", "n/a", "n/a", "n/a", "2,012", "first-placement"
