@@ -51,6 +51,10 @@ step place-top make place-top BANK_VIEWS_FROM=place
 step floorplan-bank make check-bank
 step floorplan-top make check-top BANK_VIEWS_FROM=place
 
+# Check that every clock gate's test enable is scan_en
+step clock-gates-bank python3 tests/dft/clock_gate_enable.py build/lq_bank/place.v
+step clock-gates-top python3 tests/dft/clock_gate_enable.py build/mangalore_lq/place.v
+
 # Judge constraints and taps before routing
 step early-bank signoff_step build/ci/early-bank run signoff/lq_bank.toml --early build/lq_bank/place.odb --out build/ci/early-bank
 step early-top signoff_step build/ci/early-top run signoff/mangalore_lq.toml --early build/mangalore_lq/synth.v --out build/ci/early-top
