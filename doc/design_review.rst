@@ -25,7 +25,7 @@ column names the test or run that covers it.
      - A snoop marks every executed match. Marks are entry state and each bank
        offers its oldest mark every cycle, so C is reported once A's report is
        dropped.
-     - Testbench, ordering run (snoop on three executed loads while the oldest
+     - Testbench, review run (snoop on three executed loads while the oldest
        retires). Pipeline model.
    * - DR2
      - A store match on M {1,30} loses to an older snoop report on L {1,20}. L
@@ -34,7 +34,7 @@ column names the test or run that covers it.
      - Store and snoop matches are kept as separate marks until retire, flush
        or reuse. A report whose load has retired is dropped and the next mark
        is offered.
-     - Testbench, ordering run (store and snoop in one cycle, the snooped load
+     - Testbench, review run (store and snoop in one cycle, the snooped load
        retiring). Pipeline model.
    * - DR3
      - A report on {3,25} waits on ``vio_ready`` when the ROB flushes at
@@ -43,7 +43,7 @@ column names the test or run that covers it.
      - high
      - Every flush clears the pending report and every candidate and search in
        flight at or after its position.
-     - Testbench, flush run (flush while a report waits on ``vio_ready``).
+     - Testbench, review run (flush while a report waits on ``vio_ready``).
        Message model.
    * - DR4
      - A ``vio_ready`` captured in a port flop is seen a cycle late, so a
@@ -51,7 +51,7 @@ column names the test or run that covers it.
      - high
      - The ready of each output link enables its output register directly.
        Only the input links keep a skid buffer.
-     - Testbench, handshake run (random ready on ``vio_`` and on the dispatch
+     - Testbench, review run and every random run (random ready on ``vio_`` and on the dispatch
        response, each transferred once).
    * - DR5
      - Over a partition the top has only M7, which runs north to south. About
@@ -70,15 +70,16 @@ column names the test or run that covers it.
      - high
      - The project writes its own model of each macro, matching the Liberty
        pins, and names it in the sign-off configuration.
-     - Testbench on RTL and gate-level simulation with these models. BIST run
-       passing on fault-free models and catching a planted stuck bit.
+     - Testbench on RTL and gate-level simulation with these models. The
+       mbist run passes on fault-free models and the mbist_fault run catches a
+       planted stuck bit.
    * - DR7
      - A load that crosses a line keeps one line address, so an older store to
        the second line misses both the filter and the CAM.
      - medium
      - A line-crossing load becomes two loads with two positions (see R1). A
        load that crosses an 8-byte boundary sets the union of its byte lanes.
-     - Testbench, ordering run (split load with a store to each half).
+     - Testbench, review run (split load with a store to each half).
    * - DR8
      - Three store violations in three cycles each need a two-cycle
        read-modify-write of the store-set table, so trainings collide or are
@@ -87,7 +88,7 @@ column names the test or run that covers it.
      - A four-entry training queue drops a request when full and counts it in
        ``TRAIN_DROPS``. Training is a prediction, so a drop costs performance
        only.
-     - Testbench, training run (every report that found room trains, drops
+     - Testbench, review run (every report that found room trains, drops
        counted).
    * - DR9
      - With ``LQ_ENTRIES`` above 64 the 65th load wraps to entry 0 in a 6-bit
@@ -102,7 +103,7 @@ column names the test or run that covers it.
        macro aliases word 0 and every payload collar records a false fail.
      - medium
      - Each collar skips operations and compares beyond its own macro's depth.
-     - Testbench, BIST run on RTL and on the final netlist, fault-free.
+     - Testbench, mbist run on RTL and on the final netlist, fault-free.
    * - DR11
      - The TAP starts MBIST while 40 loads are live. The program overwrites
        their payload and the store-set table, and a later probe reports a
@@ -111,7 +112,7 @@ column names the test or run that covers it.
      - MBIST starts only while the queue is empty and every link is closed.
        The links stay closed until ``rst_n``, which clears the store-set table
        again.
-     - Testbench, BIST run (request in mid-traffic refused, links closed after
+     - Testbench, mbist run (request in mid-traffic refused, links closed after
        the program until reset).
    * - DR12
      - A die of 290 x 190 um leaves top strips of 20 um and 14 um, wider than
@@ -129,7 +130,7 @@ column names the test or run that covers it.
      - Rename and load-pipe contract. The load pipe detects the crossing and
        sends no write, the ROB flushes from the load, and rename dispatches it
        again as two loads.
-     - Testbench, ordering run (line-crossing load with stores to each half).
+     - Testbench, review run (line-crossing load with stores to each half).
    * - R2
      - A flush misses dispatches that were accepted but not yet given a
        position, so loads after the flush point still get positions and
@@ -137,7 +138,7 @@ column names the test or run that covers it.
      - high
      - A flush kills every dispatch whose response has not been transferred.
        A killed dispatch gets no response.
-     - Testbench, flush run (flush in the cycles around a dispatch).
+     - Testbench, review run (flush in the cycles around a dispatch).
    * - R3
      - The ROB can accept a report for a load that it has already flushed, and
        the report can repeat while the ROB acts on it.
@@ -146,7 +147,7 @@ column names the test or run that covers it.
        removes its load is stale. The ROB discards it and owes no flush. After
        a report is transferred the block shows no report at or after its load
        until the flush that it is owed.
-     - Testbench, flush run. Pipeline model.
+     - Testbench, review run. Pipeline model.
    * - R4
      - A fixed retire wait after each probe loses violations when the report
        output is stalled, because the held report delays the new one past the
@@ -155,7 +156,7 @@ column names the test or run that covers it.
      - The ROB retires nothing in a cycle with ``vio_valid`` high. A held
        report delays later reports only until the cycle after it is
        transferred.
-     - Testbench, ordering run with ``vio_ready`` stalls. Pipeline model.
+     - Testbench, review run with ``vio_ready`` stalls. Pipeline model.
    * - R5
      - Nothing ties a load's address write to its data read, so a write sent
        after the read can miss a probe for a store whose address arrived in
@@ -163,13 +164,13 @@ column names the test or run that covers it.
      - high
      - Load-pipe contract. The write is transferred no later than the data
        read, including a repeated read.
-     - Testbench case of a load write and a probe in one cycle.
+     - Testbench, collisions run (a load write and a probe in one cycle).
    * - R6
      - Clock gates held open by ``test_mode`` also stay open in capture, which
        hides every fault of their enable logic from scan.
      - medium
      - The test enable of every clock gate is ``scan_en``.
-     - Scan shift simulation. The flow's check of each gate's SE connection.
+     - Scan shift simulation, and the CI check that every clock gate's test enable comes from ``scan_en``.
 
 One risk was noted without a failing case. The top's static drop was estimated
 at about 2.2% against its 1.9% share, and the first extracted run sets the
