@@ -119,9 +119,14 @@ module lq_ssit
   logic [SSIT_WORD_BITS-1:0] copy1_data;
   logic [SSIT_WORD_BITS-1:0] merged;
 
+  // Replace one lane of the word
+  // Each lane is written through a constant select because Yosys lowers a variable part-select write to a shift by a negative amount, which Verilator evaluates as zero in the netlist Yosys writes.
   always_comb begin
     merged = copy0_data;
-    merged[work_index[LANE_BITS-1:0]*SSID_BITS +: SSID_BITS] = work_ssid;
+    for (int lane = 0; lane < 2**LANE_BITS; lane++) begin
+      if (work_index[LANE_BITS-1:0] == LANE_BITS'(lane))
+        merged[lane*SSID_BITS +: SSID_BITS] = work_ssid;
+    end
   end
 
   // Drive the two macros

@@ -1996,6 +1996,46 @@ module mangalore_lq_tb;
     quiesce("two probes");
   endtask
 
+  // Every entry of every bank written by one pipe while a search of its line arrives
+  task automatic case_bypass_sweep();
+    lq_load target;
+    logic [LINE_BITS-1:0] line;
+    logic [MASK_BITS-1:0] mask;
+    longint at;
+    int port;
+    int search;
+    $display("[%0d] case: load write and a search in one cycle at every position", cycle);
+    rob_owed_flush = 0;
+    for (int position = 0; position < LQ_BANKS * LQ_ENTRIES; position++) begin
+      dispatch_count(1);
+      target = batch[0];
+      port = int'(target.seq % 3);
+      search = int'((target.seq / 3) % 3);
+      line = fresh_line();
+      mask = 8'h01 << (target.seq % 8);
+      at = cycle + 2;
+
+      // Keep the other pipes busy with lines that match nothing
+      for (int other = 0; other < 3; other++)
+        if (other != port)
+          write_at(target, fresh_line(), 8'hFF, other, at - 1);
+      write_at(target, line, mask, port, at);
+      if (search == 2)
+        snoop_at(line, at);
+      else
+        probe_at(search, target.seq, line, mask, 8'h61, at);
+      expect_report($sformatf("bypass on pipe %0d", port), target, search == 2 ? CAUSE_SNOOP : CAUSE_STORE, at, 20);
+
+      // Retire the marked load so that the next one takes the next position
+      target.exempt = 1;
+      run_cycles(10);
+      retire_at(1, cycle + 1, 1);
+      run_cycles(4);
+    end
+    rob_owed_flush = 1;
+    quiesce("bypass sweep");
+  endtask
+
   // A flush while a report waits on vio_ready, both count_before and count_after its load
   task automatic case_flush_held_report();
     lq_load target;
@@ -2139,6 +2179,7 @@ module mangalore_lq_tb;
     case_flush_and_dispatch();
     case_dispatch_and_training();
     case_retire_and_flush();
+    case_bypass_sweep();
     $display("[%0d] register access and counter update in one cycle: run +test=registers", cycle);
     $display("[%0d] training requests with the training queue full: run +test=review", cycle);
   endtask
