@@ -2,7 +2,7 @@
 # Checks run at every landing
 
 cd "$(dirname "$0")/.."
-jobs="${CI_JOBS:-8}"
+jobs="${CI_JOBS:-12}"
 passed=0
 failed=0
 failures=()
@@ -37,9 +37,9 @@ signoff_step() {
 
 mkdir -p build/ci
 
-# Check the lock, the design description and the bench at both levels
-step bank-function signoff_step build/ci/bank-function run signoff/lq_bank.toml --only lock,design,bench --out build/ci/signoff-bank
-step top-function signoff_step build/ci/top-function run signoff/mangalore_lq.toml --only lock,design,bench --out build/ci/signoff-top
+# Check the lock, the design description, the bench and its mutants at both levels
+step bank-function signoff_step build/ci/bank-function run signoff/lq_bank.toml --only lock,design,bench,mutants --out build/ci/signoff-bank
+step top-function signoff_step build/ci/top-function run signoff/mangalore_lq.toml --only lock,design,bench,mutants --out build/ci/signoff-top
 
 # Build the partition and the top through placement
 # The top reads the partition's views from its placed database here, so that CI does not
