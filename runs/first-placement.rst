@@ -51,6 +51,12 @@ in the settings, the supply pins and the M7 to M9 mesh, all scan flops
 chained, lengths within 0.37% and a lockup latch at each of the two clock
 changes at the top and at the head of each partition chain.
 
+The scan shift simulation of the placed netlists (``make scan-shift`` and
+``make scan-shift LEVEL=mangalore_lq``, gate level with no delays) passed: 12
+checks on the partition's six chains and 64 on the top's 32 chains, with the
+partition netlist in all four copies. The clock gate check found the test
+enable of all 57 gates of the partition and 12 of the top on ``scan_en``.
+
 Not yet judged: timing with a built clock tree, hold, routing congestion and
 the real drop of the power grid. The partition side of 85.968 um, against the
 plan's first estimate of 82 um, follows from the 48-entry netlist at 52%.
