@@ -1996,7 +1996,7 @@ module mangalore_lq_tb;
     quiesce("two probes");
   endtask
 
-  // Every entry of every bank written by one pipe while a search of its line arrives
+  // Every entry of every bank written by each pipe while a search of its line arrives
   task automatic case_bypass_sweep();
     lq_load target;
     logic [LINE_BITS-1:0] line;
@@ -2006,34 +2006,173 @@ module mangalore_lq_tb;
     int search;
     $display("[%0d] case: load write and a search in one cycle at every position", cycle);
     rob_owed_flush = 0;
-    for (int position = 0; position < LQ_BANKS * LQ_ENTRIES; position++) begin
-      dispatch_count(1);
-      target = batch[0];
-      port = int'(target.seq % 3);
-      search = int'((target.seq / 3) % 3);
-      line = fresh_line();
-      mask = 8'h01 << (target.seq % 8);
-      at = cycle + 2;
 
-      // Keep the other pipes busy with lines that match nothing
-      for (int other = 0; other < 3; other++)
-        if (other != port)
-          write_at(target, fresh_line(), 8'hFF, other, at - 1);
-      write_at(target, line, mask, port, at);
-      if (search == 2)
-        snoop_at(line, at);
-      else
-        probe_at(search, target.seq, line, mask, 8'h61, at);
-      expect_report($sformatf("bypass on pipe %0d", port), target, search == 2 ? CAUSE_SNOOP : CAUSE_STORE, at, 20);
+    // Keep three banks of younger loads live so that every bank takes its turn
+    dispatch_count(3 * LQ_ENTRIES);
+    execute_batch(0, 3 * LQ_ENTRIES);
+    run_cycles(10);
+    for (int round = 0; round < 3; round++) begin
+      $display("[%0d] bypass sweep round %0d", cycle, round);
+      for (int position = 0; position < LQ_BANKS * LQ_ENTRIES; position++) begin
+        target = model.live[model.head_seq];
+        port = int'((target.seq + round) % 3);
+        search = int'((target.seq / 3 + round) % 3);
+        line = fresh_line();
+        mask = 8'h01 << ((target.seq + 3 * round) % 8);
+        at = cycle + 2;
 
-      // Retire the marked load so that the next one takes the next position
-      target.exempt = 1;
-      run_cycles(10);
-      retire_at(1, cycle + 1, 1);
-      run_cycles(4);
+        // Keep the other pipes busy with lines that match nothing
+        for (int other = 0; other < 3; other++)
+          if (other != port)
+            write_at(target, fresh_line(), 8'hFF, other, at - 1);
+        write_at(target, line, mask, port, at);
+        if (search == 2)
+          snoop_at(line, at);
+        else
+          probe_at(search, target.seq, line, mask, 8'h61, at);
+        expect_report($sformatf("bypass on pipe %0d", port), target, search == 2 ? CAUSE_SNOOP : CAUSE_STORE, at, 20);
+
+        // Retire the marked load so that the next one takes the next position
+        target.exempt = 1;
+        run_cycles(10);
+        retire_at(1, cycle + 1, 1);
+        run_cycles(4);
+        dispatch_count(1);
+        execute_batch(0, 1);
+      end
     end
     rob_owed_flush = 1;
     quiesce("bypass sweep");
+  endtask
+
+  // Every entry searched after its write, then retired two at a time
+  task automatic case_stored_sweep();
+    lq_load pair[2];
+    logic [LINE_BITS-1:0] lines[2];
+    logic [MASK_BITS-1:0] masks[2];
+    longint at;
+    $display("[%0d] case: searches of stored lines and masks at every position", cycle);
+    rob_owed_flush = 0;
+    for (int shift = 0; shift < 2; shift++) begin
+
+      // Shift the pairs by one position in the second pass
+      if (shift == 1) begin
+        dispatch_count(1);
+        execute_batch(0, 1);
+        run_cycles(10);
+        retire_at(1, cycle + 1, 0);
+        run_cycles(4);
+      end
+
+      for (int position = 0; position < LQ_BANKS * LQ_ENTRIES; position += 2) begin
+        dispatch_count(2);
+        at = cycle + 2;
+        for (int k = 0; k < 2; k++) begin
+          pair[k] = batch[k];
+          lines[k] = fresh_line();
+          masks[k] = 8'h01 << ((pair[k].seq / 2 + shift) % 8);
+          write_at(pair[k], lines[k], masks[k], int'((pair[k].seq + k + shift) % 3), at);
+        end
+
+        // Every other mask bit misses
+        at = cycle + 5;
+        for (int k = 0; k < 2; k++)
+          probe_at(k, pair[k].seq, lines[k], ~masks[k], 8'h62, at);
+        run_cycles(16);
+        for (int k = 0; k < 2; k++)
+          expect_no_report("stored mask, other bits", pair[k], at);
+
+        // The written bit hits, the younger load first
+        at = cycle + 2;
+        probe_at(int'(pair[1].seq % 2), pair[1].seq, lines[1], masks[1], 8'h63, at);
+        expect_report("stored mask, younger load", pair[1], CAUSE_STORE, at, 20);
+        at = cycle + 2;
+        if ((pair[0].seq / 2) % 3 == 2)
+          snoop_at(lines[0], at);
+        else
+          probe_at(int'(pair[0].seq % 2), pair[0].seq, lines[0], masks[0], 8'h64, at);
+        expect_report("stored mask, older load", pair[0], (pair[0].seq / 2) % 3 == 2 ? CAUSE_SNOOP : CAUSE_STORE, at, 20);
+
+        // Retire both marked loads in one transfer
+        for (int k = 0; k < 2; k++)
+          pair[k].exempt = 1;
+        run_cycles(10);
+        retire_at(2, cycle + 1, 1);
+        run_cycles(4);
+      end
+    end
+    rob_owed_flush = 1;
+    quiesce("stored sweep");
+  endtask
+
+  // Line with the given filter indices that differs from another line
+  function automatic logic [LINE_BITS-1:0] line_with_hashes(logic [BLOOM_INDEX_BITS-1:0] index0,
+                                                          logic [BLOOM_INDEX_BITS-1:0] index1,
+                                                          logic [LINE_BITS-1:0] avoid);
+    for (int upper = 0; upper < (1 << (LINE_BITS - 8)); upper++) begin
+      logic [LINE_BITS-1:0] line;
+      line[LINE_BITS-1:8] = (LINE_BITS - 8)'(upper);
+      line[7:0] = index0 ^ line[15:8] ^ {2'b00, line[21:16]};
+      if (bloom_hash1(line) == index1 && line != avoid)
+        return line;
+    end
+    fail($sformatf("no line hashes to %02h and %02h", index0, index1));
+    return avoid;
+  endfunction
+
+  // Every index of both filter halves tested in each bank, with one line stored
+  task automatic case_filter_sweep();
+    lq_load target;
+    logic [LINE_BITS-1:0] line;
+    logic [BLOOM_INDEX_BITS-1:0] index0;
+    logic [BLOOM_INDEX_BITS-1:0] index1;
+    longint skipped_start;
+    longint skipped_end;
+    int count;
+    $display("[%0d] case: filter indices in every bank", cycle);
+    for (int bank = 0; bank < LQ_BANKS; bank++) begin
+
+      // Retire up to the first entry of the next bank, whose filter was cleared on release
+      count = LQ_ENTRIES - int'(model.tail_seq % LQ_ENTRIES);
+      dispatch_count(count);
+      execute_batch(0, count);
+      run_cycles(10);
+      for (int k = 0; k < count; k += 2)
+        retire_at(k + 1 < count ? 2 : 1, cycle + 1 + k / 2, 0);
+      run_cycles(count / 2 + 10);
+      if (model.live_count() > 0 || model.head_seq % LQ_ENTRIES != 0)
+        fail($sformatf("filter sweep: head at %03h, expected a bank start", seq_to_pos(model.head_seq)));
+
+      // Store one line in the fresh bank
+      dispatch_count(1);
+      target = batch[0];
+      line = fresh_line();
+      write_at(target, line, 8'hFF, bank % 3, cycle + 1);
+      run_cycles(40);
+      read_counter(REG_SEARCHES_FILTERED, skipped_start);
+
+      // Probe as a younger store every index of one half, with the other half's index stored
+      for (int index = 0; index < BLOOM_HALF_BITS; index++) begin
+        index0 = bloom_hash0(line);
+        index1 = bloom_hash1(line);
+        probe_at(0, target.seq + 1, line_with_hashes(BLOOM_INDEX_BITS'(index), index1, line), 8'hFF, 8'h65,
+                 cycle + 1);
+        probe_at(1, target.seq + 1, line_with_hashes(index0, BLOOM_INDEX_BITS'(index), line), 8'hFF, 8'h66,
+                 cycle + 1);
+        run_cycles(1);
+      end
+      run_cycles(40);
+      read_counter(REG_SEARCHES_FILTERED, skipped_end);
+      $display("[%0d] filter sweep: bank at %03h skipped %0d of %0d searches", cycle, target.pos(), skipped_end - skipped_start,
+               2 * BLOOM_HALF_BITS);
+      if (skipped_end - skipped_start != 2 * (BLOOM_HALF_BITS - 1))
+        fail($sformatf("filter sweep: %0d searches skipped for load %03h, expected %0d", skipped_end - skipped_start, target.pos(),
+                       2 * (BLOOM_HALF_BITS - 1)));
+      target.exempt = 1;
+      retire_at(1, cycle + 1, 0);
+      run_cycles(4);
+    end
+    quiesce("filter sweep");
   endtask
 
   // A flush while a report waits on vio_ready, both count_before and count_after its load
@@ -2180,6 +2319,8 @@ module mangalore_lq_tb;
     case_dispatch_and_training();
     case_retire_and_flush();
     case_bypass_sweep();
+    case_stored_sweep();
+    case_filter_sweep();
     $display("[%0d] register access and counter update in one cycle: run +test=registers", cycle);
     $display("[%0d] training requests with the training queue full: run +test=review", cycle);
   endtask
