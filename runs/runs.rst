@@ -12,3 +12,5 @@ reached. The record of each run is beside this page.
    "synth-48", "a689b16", "lq_bank", "synthesis", "n/a", "n/a", "n/a", "n/a", "n/a", "3,593", "first-synthesis"
    "place-48", "47f0ddd", "lq_bank", "placement", "+15.1", "0", "n/a", "n/a", "n/a", "3,664", "first-placement"
    "place-48", "47f0ddd", "mangalore_lq", "placement", "+116.9", "0", "n/a", "n/a", "n/a", "2,012", "first-placement"
+   "route-48", "47f0ddd", "lq_bank", "detailed route", "+93.1", "0", "-12.0 (SS), -7.5 (FF)", "0", "0", "n/a", "partition-first-route"
+   "route-48", "47f0ddd", "mangalore_lq", "global route, stopped", "+36.3 (CTS)", "0", "+4.8 (FF, CTS)", "4,233", "n/a", "n/a", "partition-first-route"

@@ -72,4 +72,4 @@ reason = "the flow swaps in scan flops after the floorplan and stitches the chai
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches on the scan chains hold each chain's data for half a cycle where it leaves the partition"
+reason = "lockup latches on the scan chains hold each chain's data for half a cycle where it enters the partition"

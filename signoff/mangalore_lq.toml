@@ -60,7 +60,7 @@ reason = "the flow swaps in scan flops after the floorplan and stitches the chai
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches hold the shifted data for half a cycle where a chain changes from clk to reg_clk"
+reason = "lockup latches hold the shifted data for half a cycle where a chain changes between clk and reg_clk"
 
 # Core reset
 [[crossing]]
