@@ -28,7 +28,7 @@ views_mangalore_lq := $(BUILD)/lq_bank/lq_bank.lef \
   $(foreach corner,slow typical fast,$(BUILD)/lq_bank/lq_bank_$(corner).lib)
 
 # Checkpoint of the partition that its views are written from
-BANK_VIEWS_FROM ?= route
+BANK_VIEWS_FROM ?= final
 
 .PHONY: all bank top FORCE
 all: top
@@ -74,7 +74,8 @@ $(BUILD)/$(2)/place.sig: $(COMMON) flow/place.tcl $(BUILD)/$(2)/pdn.odb $(sdc_$(
 $(BUILD)/$(2)/abstract.sig: $(COMMON) flow/abstract.tcl $(BUILD)/$(2)/$(BANK_VIEWS_FROM).odb $(sdc_$(2))
 $(BUILD)/$(2)/cts.sig: $(COMMON) flow/cts.tcl $(BUILD)/$(2)/place.odb $(sdc_$(2))
 $(BUILD)/$(2)/route.sig: $(COMMON) flow/route.tcl $(BUILD)/$(2)/cts.odb $(sdc_$(2))
-$(BUILD)/$(2)/finish.sig: $(COMMON) flow/finish.tcl flow/stream.py $(BUILD)/$(2)/route.odb $(sdc_$(2)) $(gds_$(2))
+$(BUILD)/$(2)/eco.sig: $(COMMON) flow/eco.tcl $(BUILD)/$(2)/route.odb $(sdc_$(2))
+$(BUILD)/$(2)/finish.sig: $(COMMON) flow/finish.tcl flow/stream.py $(BUILD)/$(2)/eco.odb $(sdc_$(2)) $(gds_$(2))
 
 $(BUILD)/$(2)/synth.v: $(BUILD)/$(2)/synth.sig
 	$$(call run_stage,synth,$(2),$$(call yosys_env,$(2)) $(YOSYS) -c flow/synth.tcl)
@@ -94,6 +95,9 @@ $(BUILD)/$(2)/cts.odb: $(BUILD)/$(2)/cts.sig
 $(BUILD)/$(2)/route.odb: $(BUILD)/$(2)/route.sig
 	$$(call run_stage,route,$(2),$$(call openroad_env,$(2)) $(OPENROAD) -no_init -exit flow/route.tcl)
 
+$(BUILD)/$(2)/eco.odb: $(BUILD)/$(2)/eco.sig
+	$$(call run_stage,eco,$(2),$$(call openroad_env,$(2)) $(OPENROAD) -no_init -exit flow/eco.tcl)
+
 $(BUILD)/$(2)/final.odb $(BUILD)/$(2)/final.gds &: $(BUILD)/$(2)/finish.sig
 	$$(call run_stage,finish,$(2),$$(call openroad_env,$(2)) $(OPENROAD) -no_init -exit flow/finish.tcl)
 
@@ -109,7 +113,7 @@ $(BUILD)/$(2)/layout.png: $(BUILD)/$(2)/final.gds flow/picture.py
 	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp)
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) abstract-$(1) check-$(1)
-.PHONY: cts-$(1) route-$(1) finish-$(1) picture-$(1)
+.PHONY: cts-$(1) route-$(1) eco-$(1) finish-$(1) picture-$(1)
 synth-$(1): $(BUILD)/$(2)/synth.v
 floorplan-$(1): $(BUILD)/$(2)/floorplan.odb
 pdn-$(1): $(BUILD)/$(2)/pdn.odb
@@ -117,6 +121,7 @@ place-$(1): $(BUILD)/$(2)/place.odb
 abstract-$(1): $(BUILD)/$(2)/$(2).lef
 cts-$(1): $(BUILD)/$(2)/cts.odb
 route-$(1): $(BUILD)/$(2)/route.odb
+eco-$(1): $(BUILD)/$(2)/eco.odb
 finish-$(1): $(BUILD)/$(2)/final.gds
 picture-$(1): $(BUILD)/$(2)/layout.png
 
@@ -130,6 +135,14 @@ $(eval $(call level_rules,top,$(TOP)))
 
 FORCE:
 
+# SRAM views for sign-off, without the kit's placeholder power tables
+MACRO_VIEWS := $(foreach macro,fakeregfile_32x46 fakeram7_256x32,$(BUILD)/views/$(macro).lib)
+.PHONY: macro-views
+macro-views: $(MACRO_VIEWS)
+$(BUILD)/views/%.lib: flow/macro_views.py
+	@mkdir -p $(@D)
+	python3 flow/macro_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
+
 .PHONY: clean-bank clean-top
 clean-bank:
 	rm -rf $(BUILD)/$(PARTITION)
@@ -141,6 +154,11 @@ clean-top:
 ci:
 	tests/ci.sh
 
+# Both levels to GDS, then sign-off and the project's own checks, outside CI
+.PHONY: signoff
+signoff:
+	tests/signoff.sh
+
 # Protocol models, outside CI
 .PHONY: model
 model:
@@ -148,6 +166,9 @@ model:
 
 # Own test benches: scan shift and four-state reset check
 include tests/tests.mk
+
+# Targets that sign-off does not measure, and flat timing
+include tests/targets.mk
 
 # Picture of the placed top for the README (doc/images/mangalore_lq_placed.png)
 .PHONY: picture-placed

@@ -146,8 +146,12 @@ wire to bank 3 and the bank's filter logic share one cycle. Of the 1,250 ps
 period, the 30 ps setup uncertainty and the 5% derate (62 ps) leave 1,158 ps.
 The wire gets at most 400 ps, which leaves about 750 ps for the fan-out
 register's clock-to-output, two hashes, the 256-to-1 select of each filter
-half, the bypass compare and the enable of the key registers. The partition's
-probe and snoop inputs are constrained with that 400 ps, and the flat timing
+half, the bypass compare and the enable of the key registers. The top's first
+clock tree put bank 3's farthest probe pin 356 ps after the fan-out
+register's clock (83 ps clock to output and 273 ps of buffered wire), while
+the partition's routed run missed the key registers' clock-gate enables by
+13 ps with 500 ps given to the top. The partition's probe, snoop and
+load-write inputs are therefore constrained at 450 ps, and the flat timing
 run checks the path across the boundary.
 
 Cycle 7 carries the SRAM read. The kit gives 218 ps from clock to read data,
@@ -506,7 +510,7 @@ Budget                                                    Figure
 ========================================================  ==========
 Period at SS, 0.63 V, 100 C                               1,250 ps, with 30 ps setup uncertainty and a 5% derate
 Placed worst slack, with scan flops and clock gates       no worse than -62 ps (the 5% derate)
-Wire from the fan-out register to the bank's filter test  at most 400 ps
+Wire from the fan-out register to the bank's filter test  at most 400 ps, and 450 ps from the register's clock to a bank pin
 SRAM clock to read data                                   218 ps typical, taken as 240 ps
 SLVT cells                                                at most 35%
 Partition utilization at the start                        52%

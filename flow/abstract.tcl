@@ -12,7 +12,7 @@ set ::clock_tree_built [expr {[file tail $database] ne "place.odb"}]
 open_stage $database $corner
 
 # Take parasitics from the wires where they exist
-if {[file tail $database] in {route.odb final.odb}} {
+if {[file tail $database] in {route.odb eco.odb final.odb}} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   puts "abstract: extracted parasitics of the routed wires"
 } else {

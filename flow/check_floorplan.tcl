@@ -160,12 +160,15 @@ foreach blockage [$block getBlockages] {
   }
 }
 set expected_channels 0
+if {[dict exists $summary repeater_areas]} {
+  set expected_channels [dict get $summary repeater_areas]
+}
 foreach inst $macros {
   if {[[$inst getMaster] getName] ne $partition} {
     incr expected_channels
   }
 }
-rule pin_channels [expr {$channels == $expected_channels}] "$channels soft blockages for $expected_channels macro pin edges"
+rule pin_channels [expr {$channels == $expected_channels}] "$channels soft blockages for $expected_channels macro pin edges and repeater areas"
 
 # Check every pin's edge and layer
 set wanted_edge [dict create]

@@ -73,8 +73,10 @@ set partition_pin_edge north
 set partition_pin_layer M5
 # The top routes east to west on M6 within this depth of the pin edge, so the
 # partition's own signals must stay off that layer there when it is routed.
+# At 20 um the top's global route overflowed where about 620 nets cross the
+# notch line, and the partition's own routing used only 7% of M6.
 set corridor_layer M6
-set corridor_depth 20.0
+set corridor_depth 40.0
 set payload_macro fakeregfile_32x46
 set macro_halo 2.16
 set macro_pin_channel 4.32
@@ -121,12 +123,24 @@ set scan_exclude_patterns {u_tap.*}
 set scan_synchronizer_patterns {*.first_stage*}
 
 # Placement
-set place_density 0.62
+# The top's logic fills about a sixth of its free area. A low target density
+# spreads it over the logic region, where a dense cluster at the notch corner
+# overflowed global route.
+if {$is_partition} {
+  set place_density 0.62
+} else {
+  set place_density 0.35
+}
 
 # Timing corners from the clock tree on
 set timing_corners {slow fast}
-set setup_margin 10
+# Setup is repaired 25 ps past zero, because a clock-gating check in the
+# partition lost 18 ps between global route and extraction. Slew is repaired
+# 10% inside the limit, because a 104-load net that met it at the slow corner
+# reached 0.323 ns at the fast one.
+set setup_margin 25
 set hold_margin 10
+set slew_margin 10
 
 # Clock tree
 # Clock wires are estimated on M5, where the trunks run. The platform's
@@ -142,13 +156,21 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_cluster_diameter 40
+set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_clock_pins {
   fakeregfile_32x46 {wclk rclk}
   fakeram7_256x32   {clk}
 }
 
 # Routing
-set routing_adjustment 0.25
+# The top keeps only a tenth of each layer in reserve. Its global route
+# overflowed by about a thousand with a quarter, all of it at the notch
+# corner, where every net to bank 3 and the east strip turns east.
+if {$is_partition} {
+  set routing_adjustment 0.25
+} else {
+  set routing_adjustment 0.10
+}
 
 # Fill and GDS
 set filler_cells {}

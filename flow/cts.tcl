@@ -65,14 +65,19 @@ proc tree_nets {root} {
 # Whether a net clocks a register
 proc clocks_registers {net} {
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isOutputSignal] && [$master isSequential] && ![$master isBlock]} {
       return 1
     }
   }
   return 0
 }
 
-# Hang each SRAM clock pin on the nearest register leaf of its tree
+# Drive each SRAM clock pin from a buffer beside the nearest register leaf
+# The buffer takes its input from the leaf buffer's own input, so the SRAM is
+# clocked at the leaf registers' time. A 25 fF SRAM clock pin on the leaf net
+# itself would slow the clock edge at every register of that leaf.
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 foreach entry $sram_clocks {
   lassign $entry inst pin net_name
   set iterm [$inst findITerm $pin]
@@ -99,10 +104,26 @@ foreach entry $sram_clocks {
   if {$best eq ""} {
     error "cts: no register leaf found for [$inst getName]/$pin on $net_name"
   }
-  $iterm connect $best
-  puts [format "cts: [$inst getName]/$pin on [$best getName], %.1f um from its driver" \
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  if {$parent eq "NULL"} {
+    error "cts: leaf buffer [$leaf_buffer getName] has no input net"
+  }
+  set name [string map {. _ [ _ ] _} "[$inst getName]_$pin"]
+  set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$name]
+  set sram_net [odb::dbNet_create $block clknet_sram_$name]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  lassign [$leaf_buffer getLocation] x y
+  $buffer setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: [$inst getName]/$pin on [$buffer getName], beside leaf [$leaf_buffer getName] %.1f um away" \
     [expr {double($best_distance) / $dbu}]]
 }
+global_connect
+detailed_placement
 
 # Time the built tree
 # The constraints are read again, so that port delays follow the tree's
@@ -117,7 +138,7 @@ report_clock_arrivals cts_before_repair
 report_stage_timing cts_before_repair $timing_corners
 
 # Repair setup, then hold at every corner, and legalize
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement

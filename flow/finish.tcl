@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
-open_stage $build/route.odb $timing_corners
+open_stage $build/eco.odb $timing_corners
 release_scan_inputs
 set started [clock seconds]
 
@@ -20,8 +20,17 @@ write_def $build/final.def
 puts "finish: wrote $build/final.odb, final.v and final.def"
 
 # Extract the routed wires and time both corners
+# Read the parasitics back for each corner, and the constraints after them,
+# so that port delays count from the extracted clock arrivals. With
+# extract_parasitics alone, this report read slack 105 ps better than a
+# session with the slow corner alone and the same SPEF.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
+foreach corner $timing_corners {
+  read_spef -corner $corner $build/final.spef
+}
+read_sdc $::env(SDC_FILE)
+release_scan_inputs
 report_stage_timing final $timing_corners
 report_clock_skew -digits 1 > $build/final_clock.rpt
 report_clock_latency -include_internal_latency -digits 1 >> $build/final_clock.rpt

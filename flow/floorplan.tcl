@@ -79,8 +79,8 @@ proc macros_of {master_name} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
-# Keep logic out of a macro's pin channel, leaving it to buffers
-proc pin_channel {x1 y1 x2 y2} {
+# Keep logic out of an area, leaving it to repeaters
+proc repeaters_only {x1 y1 x2 y2} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set blockage [odb::dbBlockage_create [ord::get_db_block] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
@@ -140,8 +140,8 @@ if {$is_partition} {
 
   # Keep the macros' pin channels for buffers
   set west_edge [expr {$west_x + $macro_width}]
-  pin_channel $west_edge $macro_y [expr {$west_edge + $macro_pin_channel}] $core_top
-  pin_channel [expr {$east_x - $macro_pin_channel}] $macro_y $east_x $core_top
+  repeaters_only $west_edge $macro_y [expr {$west_edge + $macro_pin_channel}] $core_top
+  repeaters_only [expr {$east_x - $macro_pin_channel}] $macro_y $east_x $core_top
 
   # Spread the pin groups between the macros in proportion to their size
   set from [expr {$west_edge + $macro_halo}]
@@ -219,8 +219,21 @@ if {$is_partition} {
     puts "floorplan: [$inst getName] at [$inst getOrient] [inst_center $inst]"
   }
   set west_edge [expr {$west_x + $macro_width}]
-  pin_channel $west_edge $macro_y [expr {$west_edge + $macro_pin_channel}] $core_top
-  pin_channel [expr {$east_x - $macro_pin_channel}] $macro_y $east_x $core_top
+  repeaters_only $west_edge $macro_y [expr {$west_edge + $macro_pin_channel}] $core_top
+  repeaters_only [expr {$east_x - $macro_pin_channel}] $macro_y $east_x $core_top
+
+  # Leave the gaps between the south banks and the channel past the notch to repeaters
+  # Every net to bank 3 and the east strip crosses the notch line there, and
+  # logic placed in these strips adds nets that cross it too.
+  set south_top [expr {$side + $channel_width}]
+  set repeater_areas [list \
+    [list [expr {$channel_width + $side}] 0 [expr {2 * $channel_width + $side}] $side] \
+    [list [expr {2 * $channel_width + 2 * $side}] 0 [expr {3 * $channel_width + 2 * $side}] $side] \
+    [list $notch_x $side [expr {3 * $channel_width + 3 * $side}] $south_top]]
+  foreach area $repeater_areas {
+    repeaters_only {*}$area
+    puts [format "floorplan: repeaters only in (%.3f %.3f) to (%.3f %.3f)" {*}$area]
+  }
 
   # Place the pins of each interface on its edge
   set spans [dict create \
@@ -239,7 +252,8 @@ if {$is_partition} {
   if {[llength $left] > 0} {
     error "floorplan: pins on no edge: $left"
   }
-  set summary [dict create side $side width $width height $height notch_x $notch_x notch_y $notch_y]
+  set summary [dict create side $side width $width height $height notch_x $notch_x notch_y $notch_y \
+    repeater_areas [llength $repeater_areas]]
 }
 
 # Insert taps and end caps, cutting rows around the macros

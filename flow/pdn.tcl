@@ -14,7 +14,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and straps over the cells
 # M5 and M6 straps every 5.4 um (20 rows) leave 85% of M6 tracks to the top's
-# corridor. The first static IR run decides whether the pitch holds.
+# corridor.
 if {$is_partition} {
   define_pdn_grid -name core -voltage_domains CORE -pins M6
 } else {
@@ -53,7 +53,7 @@ if {!$is_partition} {
   set first_bump [expr {$bump_pitch / 2}]
   set vdd_offset [expr {$first_bump - $strap_spacing / 2 - $strap_width - $core_x}]
   set vdd_offset_y [expr {$first_bump - $strap_spacing / 2 - $strap_width - $core_y}]
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.0
   add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing \
     -pitch $strap_pitch -offset $vdd_offset_y
   add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
@@ -77,7 +77,7 @@ if {!$is_partition} {
         continue
       }
       set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
-      set strap_x [expr {$net eq "VDD" ? $x - ($strap_spacing + $strap_width) / 2 : $x + ($strap_spacing + $strap_width) / 2}]
+      set strap_x [expr {$net eq "VDD" ? $x + $strap_spacing / 2 : $x - $strap_spacing / 2 - $strap_width}]
       set points {}
       foreach step {-6 -3 0 3 6} {
         lappend points [format "\[\"M9\", %.3f, %.3f\]" $strap_x [expr {$y + $step}]]
@@ -88,10 +88,14 @@ if {!$is_partition} {
   close $channel
 }
 
-# Join the SRAMs' M4 supply pins from the M5 straps
+# Join the SRAMs' M4 supply pins from wide M5 straps
+# Each payload macro draws 2 mW through its M4 pin stripes, so it gets its own
+# 1 um M5 straps every 3 um, tied up to the M6 straps.
 define_pdn_grid -name memories -macro -cells [list $payload_macro $ssit_macro] \
   -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid memories -layer M5 -width 1.0 -spacing 0.5 -pitch 3.0 -offset 0.75
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 # Build the grid
 pdngen

@@ -54,7 +54,7 @@ estimate_parasitics -placement
 set test_inputs [get_ports {scan_en scan_in* test_mode}]
 unset_case_analysis $test_inputs
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 set_case_analysis 0 $test_inputs
 detailed_placement
 puts "place: repair and legalization took [expr {[clock seconds] - $started}] s"

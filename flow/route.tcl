@@ -42,7 +42,7 @@ puts "route: global route in [expr {[clock seconds] - $started}] s"
 estimate_parasitics -global_routing
 report_stage_timing groute_before_repair $timing_corners
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement

@@ -256,11 +256,11 @@ proc scan_stitch {chain_count head_latch} {
   # between, so that scan_out is timed against the clock it is budgeted to.
   set total [expr {[llength $main] + [llength $others]}]
   set remaining [llength $others]
-  set tails [lrepeat $chain_count 0]
+  set shares [lrepeat $chain_count 0]
   for {set chain [expr {$chain_count - 1}]} {$chain >= 0 && $remaining > 0} {incr chain -1} {
     set length [expr {($chain + 1) * $total / $chain_count - $chain * $total / $chain_count}]
     set taken [expr {min($remaining, $length - 2)}]
-    lset tails $chain $taken
+    lset shares $chain $taken
     incr remaining -$taken
   }
   if {$remaining > 0} {
@@ -274,7 +274,7 @@ proc scan_stitch {chain_count head_latch} {
   set other_next 0
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set length [expr {($chain + 1) * $total / $chain_count - $chain * $total / $chain_count}]
-    set middle [lindex $tails $chain]
+    set middle [lindex $shares $chain]
     set own [lrange $main $main_next [expr {$main_next + $length - $middle - 1}]]
     set members [concat \
       [lrange $own 0 end-1] \

@@ -1,18 +1,22 @@
 # Load queue bank partition
-include = "signoff/lq_bank.limits.toml"
+include = ["signoff/lq_bank.limits.toml", "signoff/lq_bank.sources.toml"]
 design = "designs/lq_bank.json"
 patience = 2
 
+# Where the partition's build stands; a run may point this at another build with -D
+[vars]
+bank_build = "build/lq_bank"
+
 [files]
-synth = "build/lq_bank/synth.v"
-odb = "build/lq_bank/final.odb"
-gds = "build/lq_bank/final.gds"
+synth = "$bank_build/synth.v"
+odb = "$bank_build/final.odb"
+gds = "$bank_build/final.gds"
 
 # Port budgets of the partition, derived in its constraints
-# Probes and snoops come straight from the top's fan-out register over up to 400 ps of wire.
+# Probes and snoops come straight from the top's fan-out register, 356 ps away at bank 3.
 [[timing.port]]
 name = ["pr0_*", "pr1_*", "sn_*", "filter_enable", "lw0_*", "lw1_*", "lw2_*"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.45]
 
 # Inputs that load the bank's input register
 [[timing.port]]
@@ -56,11 +60,17 @@ vars = { sdc_mode = "mbist" }
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.sv"]
+# The kit's view without its placeholder power tables, written by flow/macro_views.py, so that
+# the macro counts the specification's power alone
+lib = { typical = "build/views/fakeregfile_32x46.lib" }
 
 # Store-set SRAM, simulated in the top's bench around the bank
 [[macro]]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
+# The kit's view without its placeholder power tables, written by flow/macro_views.py, so that
+# the macro counts the specification's power alone
+lib = { typical = "build/views/fakeram7_256x32.lib" }
 
 # Scan
 [[inserted]]
@@ -73,3 +83,11 @@ reason = "the flow swaps in scan flops after the floorplan and stitches the chai
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches on the scan chains hold each chain's data for half a cycle where it enters the partition"
+
+# Power on the sustained workload's window
+# The feed points are generated from the top's power grid into the included sources file.
+[power]
+mode = "func"
+workload = "+test=workload +seed=1"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

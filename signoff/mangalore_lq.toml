@@ -1,5 +1,5 @@
 # Mangalore-LQ top level
-include = "signoff/mangalore_lq.limits.toml"
+include = ["signoff/mangalore_lq.limits.toml", "signoff/mangalore_lq.sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -37,11 +37,17 @@ vars = { sdc_mode = "mbist" }
 [[macro]]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
+# The kit's view without its placeholder power tables, written by flow/macro_views.py, so that
+# the macro counts the specification's power alone
+lib = { typical = "build/views/fakeram7_256x32.lib" }
 
 # Payload register files inside the banks
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.sv"]
+# The kit's view without its placeholder power tables, written by flow/macro_views.py, so that
+# the macro counts the specification's power alone
+lib = { typical = "build/views/fakeregfile_32x46.lib" }
 
 # Bank partition, placed four times
 [[macro]]
@@ -132,8 +138,10 @@ scheme = "qualified"
 from = ["u_mbist.chain_capture*"]
 reason = "fail records are stable once done is set, and the TAP captures them only after done has crossed"
 
-# Supplies
-# The bump sources go here once the outline is fixed: VDD and VSS bumps in a checkerboard on a
-# 50 um grid over the outline, each given as M9 points across its pad.
+# Power on the sustained workload's window
+# The feed points are generated from the top's power grid into the included sources file.
 [power]
 mode = "func"
+workload = "+test=workload +seed=1"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

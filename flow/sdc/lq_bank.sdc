@@ -63,12 +63,15 @@ set clk_outside [at_mean_arrival clk]
 
 # Port budgets
 # A bank pin is up to 400 ps of top-level wire from the register that drives or takes it.
-# Probes and snoops come from the top's fan-out register (60 ps clock to output at SS) with
-# nothing in between, so they arrive at 60 + 400 ps plus 40 ps for the wire's derate and the
-# skew between the levels, 500 ps in all. That leaves the filter test 720 ps after the 30 ps
-# uncertainty. filter_enable joins the filter test, so it has the same budget. Load-pipe
-# writes come from the top's route register in the same way and also feed the filter test's
-# bypass in that cycle, so they get the probes' budget too.
+# Probes and snoops come from the top's fan-out register with nothing in between. The top's
+# clock tree run put bank 3's farthest probe pin 356 ps after the fan-out register's clock
+# (83 ps clock to output and 273 ps of buffered wire), so the probes get 450 ps with about
+# 50 ps left for routing and the skew between the levels. That leaves the filter test and
+# the key registers' clock-gate enables 770 ps after the 30 ps uncertainty, which they need,
+# since the tree clocks those gates ahead of the registers. filter_enable joins the filter
+# test, so it has the same budget. Load-pipe writes come from the top's route register in
+# the same way and also feed the filter test's bypass in that cycle, so they get the probes'
+# budget too.
 # Every output leaves a register at most 300 ps after the clock, which leaves the top 950 ps
 # for the wire and the four-way merge or the event count. An input that only loads the
 # bank's input register arrives by 750 ps, which covers 300 + 400 ps from a register in
@@ -79,7 +82,7 @@ set register_inputs [get_ports -filter "direction == input" $register_inputs]
 set register_outputs [get_ports {cand_* filter_skip* bist_diag_out}]
 
 # Probes and snoops
-set_input_delay {*}$clk_outside -max 500 $probe_inputs
+set_input_delay {*}$clk_outside -max 450 $probe_inputs
 set_input_delay {*}$clk_outside -min 0 $probe_inputs
 
 # Dispatch, retire, load writes and the BIST bus

@@ -1,0 +1,238 @@
+# Post-route timing repair
+
+source [file dirname [info script]]/common.tcl
+set ::clock_tree_built 1
+set flow_dir [file dirname [file normalize [info script]]]
+set started [clock seconds]
+
+# Extract a routed database in a session of its own
+# extract_parasitics rewrites the wires of the open database and drops the
+# router's patches, so the database that this stage writes never goes
+# through it.
+proc extract_checkpoint {odb spef} {
+  global flow_dir platform build
+  file delete $spef
+  set commands [join [list \
+    "source $flow_dir/common.tcl" \
+    "load_views" \
+    "read_db $odb" \
+    "source $platform/setRC.tcl" \
+    "extract_parasitics -ext_model_file $platform/rcx_patterns.rules" \
+    "write_spef $spef"] \n]
+  set log $build/[file rootname [file tail $spef]]_extract.log
+  exec [info nameofexecutable] -no_init -no_splash << $commands > $log 2>@1
+  if {![file exists $spef]} {
+    error "eco: extraction of $odb wrote no parasitics, see $log"
+  }
+  puts "eco: extracted $odb into $spef"
+}
+
+# Name the pin layout of a cell without its threshold flavour
+# The L, R and SL flavours of a cell have the same pins, so a threshold
+# swap leaves its wires in place.
+proc cell_layout {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {} name
+  return $name
+}
+
+# Extract the routed database
+extract_checkpoint $build/route.odb $build/eco_before.spef
+
+# Open it with the extracted wires at every corner
+# The placement estimate serves only the nets that the resizer changes. Its
+# global-route estimate stops with RSZ-0074 here, because the guides kept in
+# the routed database miss some pins. The SPEF then replaces the estimate at
+# each corner, and the constraints come last, so that the port delays count
+# from the mean clock arrival over the extracted wires.
+load_views $timing_corners
+read_db $build/route.odb
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_estimate_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+global_route -start_incremental
+estimate_parasitics -placement
+foreach corner $timing_corners {
+  read_spef -corner $corner $build/eco_before.spef
+}
+read_sdc $::env(SDC_FILE)
+release_scan_inputs
+puts "flow: opened $build/route.odb with $::env(SDC_FILE) and $build/eco_before.spef at $timing_corners"
+report_stage_timing eco_before $timing_corners
+
+# Record every cell and the pins of every net
+set block [ord::get_db_block]
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] \
+    [list [cell_layout [$inst getMaster]] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  dict set pins_before [$net getName] [lsort $pins]
+}
+
+# Repair slew, setup and hold
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+
+# Legalize new and resized cells around the locked rest
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
+    continue
+  }
+  if {[lindex [dict get $cells_before $name] 0] eq [cell_layout [$inst getMaster]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Find the cells that are new, moved or of another layout
+set changed_cells {}
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    dict set changed_cells $name 1
+    incr added
+  } elseif {[dict get $cells_before $name] ne \
+      [list [cell_layout [$inst getMaster]] [$inst getLocation] [$inst getOrient]]} {
+    dict set changed_cells $name 1
+  }
+}
+set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
+puts "eco: $added cells added, $removed removed, [expr {[dict size $changed_cells] - $added}] changed in layout or place"
+
+# Free the wires of every net whose pins changed or moved
+set freed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set pins {}
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set cell [[$iterm getInst] getName]
+    lappend pins $cell/[[$iterm getMTerm] getName]
+    if {[dict exists $changed_cells $cell]} {
+      set moved 1
+    }
+  }
+  set name [$net getName]
+  if {$moved || ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins]} {
+    odb::dbWire_destroy [$net getWire]
+    incr freed
+  }
+}
+puts "eco: wires of $freed nets freed for routing"
+
+# Route the freed nets globally
+global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+puts "eco: global route in [expr {[clock seconds] - $started}] s"
+
+# Route in detail
+# An incremental detailed route can stop with DRT-1231, a pin without an
+# access point, on nets that the repair did not touch. Those nets' wires are
+# freed as well and the route is run again. The command goes to tee as a
+# list, because tee substitutes no variables.
+set route_command [list detailed_route -output_drc $build/eco_drc.rpt \
+  -output_maze $build/eco_maze.log -verbose 1]
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {tee -variable route_log $route_command} message]
+  if {!$failed} {
+    break
+  }
+  set stuck {}
+  foreach line [split $route_log \n] {
+    if {![string match *DRT-1231* $line]} {
+      continue
+    }
+    foreach word [lrange [split $line] 2 end] {
+      set word [string trim $word {.,;:()'"}]
+      set net [$block findNet $word]
+      if {$net eq "NULL" && [string first / $word] > 0} {
+        set iterm [$block findITerm $word]
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net ne "NULL"} {
+        dict set stuck [$net getName] $net
+      }
+    }
+  }
+  if {$attempt >= 3 || [dict size $stuck] == 0} {
+    write_db $build/eco_failed.odb
+    error "eco: detailed route stopped ($message), see $build/eco_failed.odb"
+  }
+  dict for {name net} $stuck {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: DRT-1231 on [dict size $stuck] nets ([join [dict keys $stuck] {, }]), wires freed, routing again"
+}
+unset route_log
+set channel [open $build/eco_drc.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+puts "eco: detailed route in [expr {[clock seconds] - $started}] s, $markers violations left"
+if {$markers > 0} {
+  write_db $build/eco_failed.odb
+  error "eco: $markers violations left, see $build/eco_drc.rpt"
+}
+write_db $build/eco.odb
+puts "eco: wrote $build/eco.odb in [expr {[clock seconds] - $started}] s"
+
+# Time the repaired database on its own extraction
+extract_checkpoint $build/eco.odb $build/eco.spef
+foreach corner $timing_corners {
+  read_spef -corner $corner $build/eco.spef
+}
+report_stage_timing eco $timing_corners
+
+# Keep the timing before and after in one file
+set channel [open $build/eco_before_timing.txt]
+set before [read $channel]
+close $channel
+set channel [open $build/eco_timing.txt]
+set after [read $channel]
+close $channel
+set channel [open $build/eco_timing.txt w]
+puts -nonewline $channel $before$after
+close $channel
+
+# Stop on any setup miss or on hold below the flat-timing margin
+# Hold inside the partition reads 4 to 6 ps worse in flat timing than here,
+# so the partition must keep 6 ps of its own.
+set flat_hold_margin 6.0
+set misses {}
+foreach corner $timing_corners {
+  foreach {check delay floor} [list setup max 0.0 hold min $flat_hold_margin] {
+    set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack] 0]
+    set slack [get_property $path slack]
+    if {$slack < $floor} {
+      lappend misses [format "%s at %s %.1f ps (at least %.1f)" $check $corner $slack $floor]
+    }
+  }
+}
+if {[llength $misses] > 0} {
+  error "eco: timing still misses after the repair: [join $misses {, }]"
+}
+puts "eco: timing met in [expr {[clock seconds] - $started}] s"
