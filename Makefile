@@ -149,6 +149,11 @@ clean-bank:
 clean-top:
 	rm -rf $(BUILD)/$(TOP)
 
+# Supply feed points for sign-off, generated from the top's power grid
+.PHONY: power-sources
+power-sources: $(BUILD)/$(TOP)/pdn.odb
+	$(call openroad_env,$(TOP)) $(OPENROAD) -no_init -exit flow/power_sources.tcl
+
 # Checks run at every landing
 .PHONY: ci
 ci:

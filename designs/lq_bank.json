@@ -57,6 +57,7 @@
       "+test=review",
       "+test=registers",
       "+test=resets +seed=21 +verilator+rand+reset+2 +verilator+seed+21",
+      "+test=resets +seed=56 +verilator+rand+reset+2 +verilator+seed+56",
       "+test=mbist",
       "+test=mbist_fault"
     ]

@@ -56,7 +56,9 @@ Each reset acts on its own domain alone:
   and is acknowledged after that, so it sees the reset values. An access
   that was carried out before the reset took effect may still be
   acknowledged while ``rst_n`` is low, up to five ``reg_clk`` cycles after it
-  falls.
+  falls. With ``test_mode`` high, ``rst_n`` and ``reg_rst_n`` bypass their
+  synchronizers, so every link closes within two ``clk`` cycles after
+  ``rst_n`` falls.
 * ``reg_rst_n`` clears the register port's own side of the handshake and
   its output registers. An access in flight is abandoned and no ``reg_ack``
   is given for it. The requester is in the same reset domain and holds

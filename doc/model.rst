@@ -244,6 +244,11 @@ that could mark a load forbids its retirement in the same cycle.
 Cases for the testbench
 -----------------------
 
+Every case below is a directed case of the testbench. Cases 3 and 5 are in its
+review run as "a flush while a mark is on its way to the output" and "retire
+at the limit of the ROB contract", and each of those fails on a design whose
+flush window or snoop path is one cycle short or late.
+
 Cycle 0 is the first transfer of each case, and the queue is empty after
 reset. A is the first load dispatched (position {e, 0}), L a line address. A's
 response comes in cycle 3.

@@ -81,7 +81,7 @@ foreach net [$block getNets] {
 }
 
 # Repair slew, setup and hold
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 

@@ -77,7 +77,7 @@ Changes kept
 * A target density of 0.35 at the top, and a layer adjustment of 0.10 at the
   top while the partition keeps 0.25.
 * The top's M7 straps every 5.4 um in place of 10.8 um, for the partition's
-  static drop (run record of the power runs). M7 carried under 4% of the top's
+  static drop (runs/partition-power.rst). M7 carried under 4% of the top's
   signal wiring.
 
 Not yet checked: the full global route with the flow's own iterations and

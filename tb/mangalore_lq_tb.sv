@@ -454,7 +454,11 @@ module mangalore_lq_tb;
   longint cycle = 0;
   event cycle_done;
   phase_t phase = PHASE_RESET;
-  longint reset_assert_cycle = 0;
+
+  // rst_n is low from time zero, so the power-on reset counts from cycle 1, the first edge that
+  // sees it, as enter_reset counts a later one.
+  longint reset_assert_cycle = 1;
+  int reset_close_cycles = 4;
   longint reset_release_cycle = 0;
   longint open_cycle = -1;
   bit clear_timeout_seen = 0;
@@ -728,7 +732,7 @@ module mangalore_lq_tb;
     if (!rst_n) begin
       if (phase != PHASE_RESET)
         enter_reset();
-      if (cycle >= reset_assert_cycle + 4) begin
+      if (cycle >= reset_assert_cycle + reset_close_cycles) begin
         if (any_link_ready())
           fail("a link is ready while rst_n is asserted");
         if (vio_valid || dsp_rsp_valid)
@@ -1324,6 +1328,104 @@ module mangalore_lq_tb;
     tap_ir(IR_MBIST_STATUS);
     tap_dr(4, '0, shifted);
     status = shifted[3:0];
+  endtask
+
+  // Shift an instruction with a pause after the given bit, and return what the IR shifted out
+  task automatic tap_ir_paused(input logic [3:0] code, input int pause_after, output logic [3:0] shifted);
+    bit bit_out;
+    bit ignored;
+    tap_step(1, 0, ignored);
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+    tap_step(0, 0, ignored);
+    for (int k = 0; k < 4; k++) begin
+      tap_step(k == pause_after || k == 3, code[k], bit_out);
+      shifted[k] = bit_out;
+
+      // Pause-IR for three cycles, then back to Shift-IR through Exit2-IR
+      if (k == pause_after && k != 3) begin
+        repeat (3)
+          tap_step(0, 0, ignored);
+        tap_step(1, 0, ignored);
+        tap_step(0, 0, ignored);
+      end
+    end
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+  endtask
+
+  // Shift a data register with a pause after each of two bits
+  task automatic tap_dr_paused(input int length, input logic [255:0] data_in, input int first_pause,
+                               input int second_pause, output logic [255:0] data_out);
+    bit bit_out;
+    bit ignored;
+    data_out = '0;
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+    tap_step(0, 0, ignored);
+    for (int k = 0; k < length; k++) begin
+      bit pause;
+      pause = (k == first_pause || k == second_pause) && k != length - 1;
+      tap_step(pause || k == length - 1, data_in[k], bit_out);
+      data_out[k] = bit_out;
+
+      // Pause-DR for one to four cycles, then back to Shift-DR through Exit2-DR
+      if (pause) begin
+        repeat (1 + k % 4)
+          tap_step(0, 0, ignored);
+        tap_step(1, 0, ignored);
+        tap_step(0, 0, ignored);
+      end
+    end
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+  endtask
+
+  // Scans through Pause and Exit2, or from Capture straight to Exit1, leave the registers as a plain scan does
+  task automatic tap_paused_scans();
+    logic [255:0] shifted;
+    logic [3:0] captured;
+    logic [3:0] status;
+    bit ignored;
+    $display("[%0d] TAP scans through Pause-DR and Pause-IR", cycle);
+    tap_logic_reset();
+
+    // Read IDCODE through two pauses
+    tap_dr_paused(32, '0, 6, 19, shifted);
+    if (shifted[31:0] !== idcode_value)
+      fail($sformatf("IDCODE with two pauses reads %08h, expected %08h", shifted[31:0], idcode_value));
+
+    // Load BYPASS through a pause and shift it through two
+    tap_ir_paused(IR_BYPASS, 1, captured);
+    if (captured[1:0] !== 2'b01)
+      fail($sformatf("Capture-IR shifts out %04b, its two low bits must be 01", captured));
+    tap_dr_paused(12, 256'h9B3, 4, 8, shifted);
+    if (shifted[11:0] !== 12'h366)
+      fail($sformatf("BYPASS with two pauses shifts %03h for 9B3, expected 366", shifted[11:0]));
+
+    // Go from Capture-IR to Update-IR with no shift, which loads the captured IDCODE
+    tap_step(1, 0, ignored);
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+    tap_step(1, 0, ignored);
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+    tap_dr(32, '0, shifted);
+    if (shifted[31:0] !== idcode_value)
+      fail($sformatf("IDCODE after an Update-IR with no shift reads %08h", shifted[31:0]));
+
+    // Go from Capture-DR to Update-DR of MBIST_CTRL with no shift, which keeps the request low
+    tap_ir_paused(IR_MBIST_CTRL, 0, captured);
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+    tap_step(1, 0, ignored);
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+    tap_idle(8);
+    tap_status(status);
+    if (status !== 4'b0000)
+      fail($sformatf("MBIST_STATUS %04b after an Update-DR with no shift, expected 0000", status));
+    tap_logic_reset();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2613,6 +2715,205 @@ module mangalore_lq_tb;
     quiesce("older while held");
   endtask
 
+  // Offer one search of the target's line on the given kind of link: 0 snoop, 1 sp0, 2 sp1
+  // The sp1 store is one load older where a live load is, since a position before the oldest
+  // live epoch counts as the youngest.
+  function automatic void search_at(int kind, lq_load target, logic [LINE_BITS-1:0] line, longint at);
+    longint from;
+    from = (kind == 2 && target.seq > model.head_seq) ? target.seq - 1 : target.seq;
+    if (kind == 0)
+      snoop_at(line, at);
+    else
+      probe_at(kind - 1, from, line, 8'h01, 8'h50 + 8'(kind), at);
+  endfunction
+
+  function automatic string search_name(int kind);
+    return (kind == 0) ? "sn" : $sformatf("sp%0d", kind - 1);
+  endfunction
+
+  // Retire unmarked loads up to the end of the current bank
+  task automatic retire_to_bank_start();
+    int count;
+    count = (model.tail_seq % LQ_ENTRIES == 0) ? 0 : LQ_ENTRIES - int'(model.tail_seq % LQ_ENTRIES);
+    if (count == 0)
+      return;
+    dispatch_count(count);
+    execute_batch(0, count);
+    run_cycles(4);
+    for (int k = 0; k < count; k += 2)
+      retire_at(k + 1 < count ? 2 : 1, cycle + 1 + k / 2, 0);
+    run_cycles(count / 2 + 4);
+    if (model.live_count() > 0 || model.head_seq % LQ_ENTRIES != 0)
+      fail($sformatf("head at %03h, expected the start of a bank", seq_to_pos(model.head_seq)));
+  endtask
+
+  // Model case 3: a flush in each cycle of a search's way to vio_, then the load dispatched again
+  task automatic case_flush_search_in_flight();
+    lq_load target;
+    lq_load again;
+    logic [LINE_BITS-1:0] line;
+    dispatch_request_t request;
+    longint at;
+    longint flush_cycle;
+    int kind;
+    int gap;
+    $display("[%0d] case: a flush while a mark is on its way to the output", cycle);
+    for (int offset = 0; offset <= 8; offset++) begin
+      for (int pass = 0; pass < 4; pass++) begin
+        kind = (offset + pass) % 3;
+        gap = 1 + pass / 2;
+
+        // Flush from the first entry of a bank, which releases it, or from inside a bank
+        if (pass % 2 == 0) begin
+          retire_to_bank_start();
+          dispatch_count(1);
+          target = batch[0];
+        end else begin
+          dispatch_count(2);
+          write_at(batch[0], fresh_line(), 8'hFF, 1, cycle + 1);
+          target = batch[1];
+        end
+        line = fresh_line();
+
+        // Write and search in one cycle, then flush from the load the given cycles later
+        at = cycle + 3;
+        write_at(target, line, 8'h01, 0, at);
+        search_at(kind, target, line, at);
+        flush_cycle = at + offset;
+        flush_at(target.seq, flush_cycle);
+
+        // Dispatch into the same position in the first or second cycle after the flush
+        response_log.delete();
+        request.second = 0;
+        request.tag0 = take_tag();
+        request.tag1 = take_tag();
+        request.pc0 = target.pc;
+        request.pc1 = '0;
+        request.at = flush_cycle + gap;
+        dispatch_queue.push_back(request);
+        run_cycles(int'(flush_cycle + 24 - cycle));
+        if (transfer_at[search_name(kind)] != at || transfer_at["lp0"] != at || transfer_at["flush"] != flush_cycle
+            || transfer_at["dispatch"] != flush_cycle + gap)
+          fail($sformatf("flush %0d cycles after a search: transfers not in the planned cycles", offset));
+
+        // Only the flushed load was marked, so vio_valid stays low from the second cycle after the flush
+        foreach (report_log[k])
+          if (report_log[k].at >= flush_cycle + 2)
+            fail($sformatf("flush %0d cycles after %s: report %03h tag %03h shown %0d cycles after the flush", offset,
+                           search_name(kind), report_log[k].pos, report_log[k].tag, report_log[k].at - flush_cycle));
+        if (response_log.size() != 1) begin
+          fail($sformatf("flush %0d cycles after a search: the dispatch after it got no response", offset));
+          quiesce("flush with a search in flight");
+          continue;
+        end
+        again = response_log[0];
+        if (again.seq != target.seq)
+          fail($sformatf("flush %0d cycles after a search: load dispatched again at %03h, expected %03h", offset, again.pos(),
+                         target.pos()));
+
+        // The new load carries no old mark, and its own search is reported
+        write_at(again, line, 8'h01, 2, cycle + 1);
+        run_cycles(20);
+        expect_no_report("load dispatched again after the flush", again, flush_cycle);
+        at = cycle + 2;
+        search_at(kind, again, line, at);
+        expect_report($sformatf("search after a flush %0d cycles behind %s", offset, search_name(kind)), again,
+                      kind == 0 ? CAUSE_SNOOP : CAUSE_STORE, at, 20);
+        if (report_log.size() > 0 && report_log[$].at > at + 8)
+          fail($sformatf("report for the load dispatched again came %0d cycles after its search", report_log[$].at - at));
+        quiesce("flush with a search in flight");
+      end
+    end
+  endtask
+
+  // Model case 5: the ROB retires each load in the first cycle that its contract allows
+  task automatic case_retire_at_limit();
+    lq_load target;
+    logic [LINE_BITS-1:0] line;
+    logic [LINE_BITS-1:0] searched;
+    longint at;
+    longint shown;
+    int kind;
+    int fillers;
+    bit marks;
+    bit hold;
+    $display("[%0d] case: retire at the limit of the ROB contract", cycle);
+    for (int variant = 0; variant < 18; variant++) begin
+      kind = variant % 3;
+      marks = (variant % 6) < 3 || variant >= 12;
+      hold = variant >= 12;
+
+      // Move the oldest load along the queue by retiring a few unmarked ones
+      fillers = 1 + (variant * 7) % 19;
+      dispatch_count(fillers + 1);
+      execute_batch(0, fillers);
+      for (int k = 0; k < fillers; k += 2)
+        retire_at(k + 1 < fillers ? 2 : 1, cycle + 1 + k / 2, 0);
+      run_cycles(fillers / 2 + 4);
+      target = batch[fillers];
+      if (model.head_seq != target.seq)
+        fail($sformatf("retire at the limit: load %03h is not the oldest", target.pos()));
+
+      // Write and search in one cycle; a search that cannot mark uses a line aliasing in the filter
+      line = fresh_line();
+      searched = marks ? line : line ^ alias_steps[variant % 4];
+      at = cycle + 2;
+      write_at(target, line, 8'h01, variant % 3, at);
+      search_at(kind, target, searched, at);
+      if (hold) begin
+        run_cycles(int'(at + 5 - cycle));
+        vio_ready_value = 0;
+      end
+
+      // Rule 4 allows the retire in cycle at + 9, rule 3 holds it while vio_valid is high, and rule 1
+      // turns it into a flush once a report for the load is taken
+      run_cycles(int'(at + 8 - cycle));
+      if (!model.owed_valid)
+        retire_at(1, at + 9, 0);
+      if (hold) begin
+        run_cycles(8);
+        vio_ready_value = 1;
+      end
+      for (int waited = 0; waited < 24; waited++) begin
+        if (model.owed_valid)
+          foreach (rob_queue[k])
+            if (!rob_queue[k].flush) begin
+              rob_queue.delete(k);
+              break;
+            end
+        run_cycles(1);
+      end
+      if (transfer_at[search_name(kind)] != at)
+        fail($sformatf("retire at the limit: %s not transferred in cycle %0d", search_name(kind), at));
+
+      // A marked load is reported by at + 8 and flushed, never retired
+      if (marks) begin
+        shown = -1;
+        foreach (report_log[k])
+          if (shown < 0 && report_log[k].at >= at && report_log[k].pos == target.pos() && report_log[k].tag == target.rob_tag)
+            shown = report_log[k].at;
+        if (shown < 0 || shown > at + 8)
+          fail($sformatf("retire at the limit: %s on load %03h in cycle %0d, report %s", search_name(kind), target.pos(), at,
+                         shown < 0 ? "never shown" : $sformatf("first shown %0d cycles later", shown - at)));
+        else if (hold)
+          $display("[%0d] retire at the limit: %s report for load %03h shown %0d cycles after the search, held", cycle,
+                   search_name(kind), target.pos(), shown - at);
+        else
+          $display("[%0d] retire at the limit: %s report for load %03h shown %0d cycles after the search", cycle,
+                   search_name(kind), target.pos(), shown - at);
+        if (target.retired || transfer_at["retire"] >= at)
+          fail($sformatf("retire at the limit: marked load %03h retired", target.pos()));
+        if (!target.removed)
+          fail($sformatf("retire at the limit: marked load %03h was not flushed", target.pos()));
+      end else begin
+        if (!target.retired || transfer_at["retire"] != at + 9)
+          fail($sformatf("retire at the limit: unmarked load %03h not retired in cycle %0d", target.pos(), at + 9));
+        expect_no_report("retire at the limit, no mark", target, at);
+      end
+      quiesce("retire at the limit");
+    end
+  endtask
+
   task automatic test_review();
     prepare_pools();
     traffic_off();
@@ -2627,6 +2928,8 @@ module mangalore_lq_tb;
     case_stale_report();
     case_older_while_held();
     case_write_and_search();
+    case_flush_search_in_flight();
+    case_retire_at_limit();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3079,6 +3382,43 @@ module mangalore_lq_tb;
     $display("[%0d] trst_n and rst_n swept over 19 tck cycles of a status read", cycle);
   endtask
 
+  // test_mode takes both resets past their synchronizers and holds the TAP in reset
+  task automatic resets_in_test_mode();
+    logic [255:0] shifted;
+    logic [31:0] value;
+    $display("[%0d] rst_n and reg_rst_n with test_mode high", cycle);
+    tap_ir(IR_BYPASS);
+    @(negedge clk);
+    test_mode = 1'b1;
+
+    // Shift nothing while the TAP is held in reset
+    tap_dr(32, 256'hFFFFFFFF, shifted);
+    if (shifted[31:0] !== '0)
+      fail($sformatf("TAP shifts %08h with test_mode high, expected it held in reset", shifted[31:0]));
+
+    // Without the synchronizer only the distribution and port registers remain, so every link
+    // must close within two cycles
+    reset_close_cycles = 2;
+    traffic_for(200);
+    fork
+      pulse_rst_n(RST_CYCLES);
+      pulse_reg_rst_n(REG_RST_CYCLES);
+    join
+    traffic_off();
+    reg_expect(REG_CTRL, 32'h7, "CTRL after rst_n with test_mode high");
+    wait_open("rst_n with test_mode high");
+    traffic_for(200);
+    quiesce("rst_n with test_mode high");
+    @(negedge clk);
+    test_mode = 1'b0;
+    reset_close_cycles = 4;
+
+    // Leave Test-Logic-Reset with IDCODE selected
+    tap_idcode_after_reset(value);
+    if (value !== idcode_value)
+      fail($sformatf("IDCODE after test_mode reads %08h, expected %08h", value, idcode_value));
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     prepare_pools();
@@ -3121,6 +3461,7 @@ module mangalore_lq_tb;
     sweep_register_resets();
     sweep_core_resets_on_register();
     sweep_tap_resets();
+    resets_in_test_mode();
     traffic_for(300);
     quiesce("end of resets");
   endtask
@@ -3158,6 +3499,9 @@ module mangalore_lq_tb;
     tap_status(status);
     if (status !== 4'b0000)
       fail($sformatf("MBIST_STATUS after reset %04b, expected 0000", status));
+
+    if (!with_fault)
+      tap_paused_scans();
 
     // DR11: a request with loads live is refused and the block runs on
     traffic_random(1);

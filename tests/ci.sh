@@ -40,9 +40,9 @@ mkdir -p build/ci
 # Write the SRAM views that the sign-off configurations name
 step macro-views make macro-views
 
-# Check the lock, the design description, the bench and its mutants at both levels
-step bank-function signoff_step build/ci/bank-function run signoff/lq_bank.toml --only lock,design,bench,mutants --out build/ci/signoff-bank
-step top-function signoff_step build/ci/top-function run signoff/mangalore_lq.toml --only lock,design,bench,mutants --out build/ci/signoff-top
+# Check the lock, the design description, the bench, its mutants and coverage at both levels
+step bank-function signoff_step build/ci/bank-function run signoff/lq_bank.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff-bank
+step top-function signoff_step build/ci/top-function run signoff/mangalore_lq.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff-top
 
 # Build the partition and the top through placement
 # The top reads the partition's views from its placed database here, so that CI does not

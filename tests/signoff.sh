@@ -41,6 +41,9 @@ step macro-views make macro-views
 step flow-bank make finish-bank picture-bank THREADS="$threads"
 step flow-top make finish-top picture-top THREADS="$threads"
 
+# Check that the committed feed points are those of this power grid
+step power-sources sh -c "make power-sources && git diff --exit-code signoff/*.sources.toml"
+
 # Run sign-off at each level, the partition first, since the top reads its report
 step signoff-bank signoff_level lq_bank
 step signoff-top signoff_level mangalore_lq
