@@ -288,7 +288,7 @@ proc scan_sinks {net} {
       set master [[$inst getMaster] getName]
       if {$pin eq "SI"} {
         lappend sinks [list flop $inst]
-      } elseif {$master eq $::lockup_cell && $pin eq "D"} {
+      } elseif {[string match scan_lockup_* [$inst getName]] && [string match DLL* $master] && $pin eq "D"} {
         lappend sinks [list latch $inst]
       } elseif {[string match BUF* $master] || [string match HB* $master]} {
         set output [$inst findITerm Y]

@@ -147,10 +147,12 @@ set slew_margin 10
 # estimate of 51 ohm/um, against 19 on M5, would build the tree for far
 # longer wires. LVT buffers match the flops' threshold.
 set clock_estimate_layer M5
+# The top's clock may also use M2 and M3, because in the channel its nets,
+# held to M4 and above, took detours up to three times their length.
 if {$is_partition} {
   set clock_routing_layers M4-M6
 } else {
-  set clock_routing_layers M4-M7
+  set clock_routing_layers M2-M7
 }
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -163,6 +165,13 @@ set sram_clock_pins {
 }
 
 # Routing
+# The top is routed as placed, without timing repair after global or detailed
+# routing. Its global route converges only with detours that leave setup and
+# hold misses of hundreds of ps, and its incremental route after a repair
+# did not end in an hour (runs/top-global-route.rst). Sign-off measures the
+# misses.
+set repair_after_routing $is_partition
+
 # The top keeps only a tenth of each layer in reserve. Its global route
 # overflowed by about a thousand with a quarter, all of it at the notch
 # corner, where every net to bank 3 and the east strip turns east.

@@ -61,6 +61,14 @@ release_scan_inputs
 puts "flow: opened $build/route.odb with $::env(SDC_FILE) and $build/eco_before.spef at $timing_corners"
 report_stage_timing eco_before $timing_corners
 
+# Pass a level without repair on as routed
+if {!$repair_after_routing} {
+  file copy -force $build/route.odb $build/eco.odb
+  file copy -force $build/eco_before_timing.txt $build/eco_timing.txt
+  puts "eco: no repair at this level, $build/route.odb passed on unchanged"
+  exit
+}
+
 # Record every cell and the pins of every net
 set block [ord::get_db_block]
 set cells_before {}

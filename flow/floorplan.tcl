@@ -27,6 +27,13 @@ proc spread_pins {names edge from to layer_name} {
   }
   set width [expr {double([$layer getWidth]) / $dbu}]
   set length [expr {4 * $width}]
+
+  # Run each pin along its layer's direction, into the die
+  if {$edge in {north south}} {
+    set size [list $width $length]
+  } else {
+    set size [list $length $width]
+  }
   for {set index 0} {$index < $count} {incr index} {
     set along [expr {$from + ($index + 0.5) * $step}]
     set along [format %.3f [expr {$offset + round(($along - $offset) / $pitch) * $pitch}]]
@@ -37,7 +44,7 @@ proc spread_pins {names edge from to layer_name} {
       east  {set location [list [expr {double([$die xMax]) / $dbu}] $along]}
     }
     place_pin -pin_name [lindex $names $index] -layer $layer_name -location $location \
-      -pin_size [list $width $length] -force_to_die_boundary -placed_status
+      -pin_size $size -force_to_die_boundary -placed_status
   }
   puts [format "floorplan: placed %d pins on the %s edge from %.2f to %.2f um" $count $edge $from $to]
 }

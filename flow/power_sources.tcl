@@ -31,6 +31,29 @@ if {$copy eq ""} {
 }
 lassign [$copy getLocation] origin_x origin_y
 set box [$copy getBBox]
+
+# Find the partition's M6 pin shapes of each rail, in its own coordinates
+set pin_shapes [dict create VDD {} VSS {}]
+foreach rail {VDD VSS} {
+  foreach mpin [[[$copy getMaster] findMTerm $rail] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[[$shape getTechLayer] getName] eq "M6"} {
+        dict lappend pin_shapes $rail [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+}
+
+# Whether a point lies on one of a rail's pin shapes
+proc on_pin {shapes x y} {
+  foreach shape $shapes {
+    lassign $shape x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      return 1
+    }
+  }
+  return 0
+}
 set bank_lines [list $header "" "\[power\]"]
 foreach rail {VDD VSS} {
   set points {}
@@ -45,7 +68,7 @@ foreach rail {VDD VSS} {
       }
       set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
       set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
-      if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} {
+      if {![on_pin [dict get $pin_shapes $rail] [expr {$x - $origin_x}] [expr {$y - $origin_y}]]} {
         continue
       }
       lappend points [list M6 [format %.3f [expr {double($x - $origin_x) / $dbu}]] \

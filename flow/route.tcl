@@ -41,14 +41,16 @@ puts "route: global route in [expr {[clock seconds] - $started}] s"
 # Repair timing on global-route parasitics
 estimate_parasitics -global_routing
 report_stage_timing groute_before_repair $timing_corners
-global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-detailed_placement
-check_placement -verbose
-route_globally -end_incremental -congestion_report_file $build/route_congestion.rpt
-estimate_parasitics -global_routing
+if {$repair_after_routing} {
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+  detailed_placement
+  check_placement -verbose
+  route_globally -end_incremental -congestion_report_file $build/route_congestion.rpt
+  estimate_parasitics -global_routing
+}
 report_stage_timing groute $timing_corners
 write_db $build/groute.odb
 puts "route: wrote $build/groute.odb in [expr {[clock seconds] - $started}] s"

@@ -38,3 +38,15 @@ the M6 corridor rows over banks 2 and 3 and at the notch. The placer had put
 top logic into the 12 um gaps between the banks, whose nets then cross
 partitions, so those gaps need placement blockages. Why the vertical capacity
 over bank 0 reads zero is not yet explained. No sign-off run was made.
+
+Correction
+----------
+
+The hold figures after extraction above came from a session that read the
+extracted parasitics once with two corners loaded, and OpenSTA then left
+every net without parasitics. Reading the same SPEF for each corner gives
++18.8 ps hold at SS and +6.1 ps at FF, and setup at SS of -16.4 ps on the
+search-key clock-gate enables. The whole sign-off run of this database
+agreed: setup -12.6 ps at SS on those enables (3 endpoints), hold +6.1 ps at
+FF. The finish stage now reads the SPEF for each corner, and the second
+route (``partition-second-route.rst``) closes both.

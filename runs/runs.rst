@@ -12,5 +12,8 @@ reached. The record of each run is beside this page.
    "synth-48", "a689b16", "lq_bank", "synthesis", "n/a", "n/a", "n/a", "n/a", "n/a", "3,593", "first-synthesis"
    "place-48", "47f0ddd", "lq_bank", "placement", "+15.1", "0", "n/a", "n/a", "n/a", "3,664", "first-placement"
    "place-48", "47f0ddd", "mangalore_lq", "placement", "+116.9", "0", "n/a", "n/a", "n/a", "2,012", "first-placement"
-   "route-48", "47f0ddd", "lq_bank", "detailed route", "+93.1", "0", "-12.0 (SS), -7.5 (FF)", "0", "0", "n/a", "partition-first-route"
+   "route-48", "47f0ddd", "lq_bank", "detailed route, sign-off", "-12.6 (sign-off)", "-28.1", "+18.8 (SS), +6.1 (FF)", "0", "0", "3,929", "partition-first-route"
    "route-48", "47f0ddd", "mangalore_lq", "global route, stopped", "+36.3 (CTS)", "0", "+4.8 (FF, CTS)", "4,233", "n/a", "n/a", "partition-first-route"
+   "grt-exp", "d30dd16", "mangalore_lq", "global route, 10 iterations", "n/a", "n/a", "n/a", "17,112 to 99", "n/a", "n/a", "top-global-route"
+   "grt-full", "d30dd16", "mangalore_lq", "global route, repair stopped", "-578.9 (GRT)", "-251,998", "-414.4 (SS, GRT)", "0", "n/a", "n/a", "top-global-route"
+   "route-48b", "7ae9a91", "lq_bank", "ECO, whole sign-off run", "+28.4", "0", "+16.8 (SS), +9.5 (FF)", "0", "0", "3,927", "partition-second-route"

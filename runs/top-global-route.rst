@@ -80,5 +80,49 @@ Changes kept
   static drop (runs/partition-power.rst). M7 carried under 4% of the top's
   signal wiring.
 
-Not yet checked: the full global route with the flow's own iterations and
-repair, and detailed routing at the top. The next run of the flow takes them.
+Full global route
+-----------------
+
+With these changes the flow's own global route of the top (the partition's
+first routed views, four threads) converged in 7 min 22 s with 340,400 um of
+wire, but only by detours. Nets whose pins lie within 60 um of each other
+around the junction of bank 0, bank 1 and the top logic region (x = 60 to
+130 um, y = 85 to 110 um) were sent around bank 0 through the west and north
+strips, five to nine times their half-perimeter, and a clock net of the
+register tree ran 523 um for a 175 um span. Timing on those wires:
+
+::
+
+   timing: groute_before_repair setup slow wns -578.9 ps tns -251998.0 ps violations 1014
+   timing: groute_before_repair hold slow wns -414.4 ps tns -62610.3 ps violations 255
+
+The worst path started at a register of the allocator whose clock arrived
+888 ps after the edge, against 395 ps at its capture register. Repair then
+added 557 buffers and resized 1,794 cells, left setup at -141 ps, and its
+incremental global route had not ended after more than an hour, when the run
+was stopped.
+
+Two more global routes on the same clock-tree database separated the causes:
+
+==================================================  ==============  ===============
+Run                                                 Setup WNS (SS)  Setup TNS (SS)
+==================================================  ==============  ===============
+As above                                            -578.9 ps       -251,998 ps
+M6 open over the whole partition (abstract edited)  -578.9 ps       -251,982 ps
+Clock nets allowed on M2 to M7                      -442.8 ps       -90,208 ps
+==================================================  ==============  ===============
+
+Opening M6 over every bank changed nothing, so the partitions' M6 is not what
+the router lacks. A map of the routing guides shows the demand on M2 and M3
+in the channel and the logic region, and almost none on M6 and M7 over the
+banks, including bank 0's corridor next to the junction: a net there can
+reach a bank pin from the corridor only through M7, which over the banks
+carries no guide at all. Letting the clock use M2 and M3 shortened its
+detours.
+
+Decision for the first full pass: the top's clock may use M2 to M7, and the
+top is routed as placed, with no timing repair after global or detailed
+routing (``repair_after_routing`` in ``flow/common.tcl``), so that it reaches
+a GDS and sign-off measures its misses. The cause of the missing M7 capacity
+over the banks, and a floorplan or pin order that keeps the junction's nets
+short, are open.

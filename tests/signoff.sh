@@ -31,7 +31,7 @@ step() {
 # OPEN passes the step, since every item that fails then stands in signoff/pending.
 signoff_level() {
   local level="$1"
-  signoff run "signoff/$level.toml" -j "$jobs" --out "build/signoff/$level"
+  signoff run "signoff/$level.toml" -j "$jobs" --out "build/signoff/$level" --record
   local code=$?
   [ $code -eq 0 ] && grep -Eq '"verdict": "(PASS|OPEN)"' "build/signoff/$level/report.json"
 }

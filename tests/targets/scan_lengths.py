@@ -96,7 +96,7 @@ class Connectivity:
             for instance, pin in self.loads.get(net, []):
                 if pin == "SI":
                     found.append(("flop", instance.name))
-                elif instance.master == lockup and pin == "D":
+                elif instance.master.startswith(lockup) and instance.name.startswith("scan_lockup_") and pin == "D":
                     found.append(("latch", instance.name))
                 elif instance.master in self.partitions and pin.startswith("scan_in["):
                     found.append(("partition", f"{instance.name}/{pin}"))
@@ -186,7 +186,7 @@ def main():
     parser.add_argument("--top-count", type=int, default=8)
     parser.add_argument("--copies", type=int, default=4)
     parser.add_argument("--total", type=int, default=32)
-    parser.add_argument("--lockup", default="DLLx1_ASAP7_75t_L")
+    parser.add_argument("--lockup", default="DLL", help="master prefix of the lockup latches, which repair may resize")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--tolerance", type=float, default=3.0)
     arguments = parser.parse_args()
