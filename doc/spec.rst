@@ -464,10 +464,15 @@ channel and over the partitions' pin edges. One partition has about 430 signal p
 111, dispatch 99, probes 90, candidate 62, snoop 23, BIST 16, scan 14 and the
 rest), and all of bank 3's pass under the notch. The 12 um central channel
 gives 250 tracks on M4 and 187 on M6. Each partition also keeps M6 free of its
-own signals in a corridor about 20 um deep along its pin edge, which adds 312
-M6 tracks for the top. That gives 749 tracks for about 430 nets and the
-channel's own wiring. Check the corridor in the partition's abstract and the
-top's global-route congestion map.
+own signals in a corridor along its pin edge. The plan's 20 um corridor
+(312 M6 tracks) was not enough once the top's own nets were counted: about
+620 nets cross the notch line, 261 of them between top cells on both sides,
+and the top's global route overflowed there. The corridor is therefore 40 um
+deep (625 M6 tracks), the gaps between the south banks and the channel east
+of the notch take repeaters only, so that top logic stays in its region, and
+the top keeps a tenth of each layer in reserve for the router in place of a
+quarter (``runs/top-global-route.rst``). Check the corridor in the
+partition's abstract and the top's global-route congestion map.
 
 ================  ======================================  ==========
 Level             Signal layers                           Supply

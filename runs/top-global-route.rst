@@ -126,3 +126,24 @@ routing (``repair_after_routing`` in ``flow/common.tcl``), so that it reaches
 a GDS and sign-off measures its misses. The cause of the missing M7 capacity
 over the banks, and a floorplan or pin order that keeps the junction's nets
 short, are open.
+
+First full pass of the top
+--------------------------
+
+The top was then built from its floorplan on the second route's views
+(``make finish-top picture-top``, eight threads, flow of commit 074d16b). Its
+first attempt stopped in detailed routing with ``[ERROR DRT-0074] No access
+point for PIN/tdo``: the east and west pins were drawn 24 nm along M4 and
+96 nm across it. They now run along the layer into the die, and the second
+attempt got past it.
+
+::
+
+   route: global route in 361 s
+   timing: groute_before_repair setup slow wns -461.2 ps tns -56491.8 ps violations 451
+   timing: groute_before_repair hold slow wns -304.5 ps tns -24730.7 ps violations 203
+   timing: groute_before_repair hold fast wns -311.5 ps tns -38975.9 ps violations 346
+
+Global route converged with 330,895 um of wire. Detailed routing went from
+6,176 violations through 917, 735, 73 and 53 to one violation by its ninth
+iteration, and was still at one after more than 40 further iterations.
