@@ -64,6 +64,7 @@ report_stage_timing eco_before $timing_corners
 # Pass a level without repair on as routed
 if {!$repair_after_routing} {
   file copy -force $build/route.odb $build/eco.odb
+  file mtime $build/eco.odb [clock seconds]
   file copy -force $build/eco_before_timing.txt $build/eco_timing.txt
   puts "eco: no repair at this level, $build/route.odb passed on unchanged"
   exit

@@ -1,5 +1,6 @@
 # GDS from the final DEF
 
+import re
 import sys
 
 import pya
@@ -53,6 +54,45 @@ for path in block_gds:
     block_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
     layout.read(renamed, block_options)
     print(f"stream: read {path} as {block_top.name}")
+
+# Put each hardened block where the DEF places it
+# A block's own GDS can place a mirrored copy off its place (bank 0 landed one
+# partition height too low), so each copy that does not sit on one of the
+# DEF's corners is moved to the free corner of the same column.
+block_names = set()
+for path in block_gds:
+    block = pya.Layout()
+    block.read(path)
+    block_names.add(block.top_cell().name)
+if block_names:
+    with open(def_file) as handle:
+        definition = handle.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", definition).group(1))
+    corners = []
+    for master, x, y in re.findall(
+            r"^\s*-\s+\S+\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+            definition, re.M):
+        if master in block_names:
+            corners.append((round(int(x) / units / layout.dbu), round(int(y) / units / layout.dbu)))
+    copies = [instance for instance in top.each_inst() if instance.cell.name in block_names]
+    if len(copies) != len(corners):
+        print(f"stream: ERROR {len(copies)} block copies in the layout, {len(corners)} in the DEF")
+        sys.exit(1)
+    free = [corner for corner in corners
+            if not any((copy.bbox().left, copy.bbox().bottom) == corner for copy in copies)]
+    for copy in copies:
+        place = (copy.bbox().left, copy.bbox().bottom)
+        if place in corners:
+            continue
+        column = [corner for corner in free if corner[0] == place[0]]
+        if not column:
+            print(f"stream: ERROR no DEF corner for the {copy.cell.name} at {place}")
+            sys.exit(1)
+        target = min(column, key=lambda corner: abs(corner[1] - place[1]))
+        free.remove(target)
+        copy.transform(pya.Trans(target[0] - place[0], target[1] - place[1]))
+        print(f"stream: moved a {copy.cell.name} from {place} to {target} (database units)")
+    print(f"stream: {len(copies)} block copies on their DEF corners")
 
 # Copy the top's tree alone, so that no unused cell is written
 result = pya.Layout()

@@ -147,3 +147,53 @@ attempt got past it.
 Global route converged with 330,895 um of wire. Detailed routing went from
 6,176 violations through 917, 735, 73 and 53 to one violation by its ninth
 iteration, and was still at one after more than 40 further iterations.
+
+Detailed routing then reached 0 violations after 4,830 s in all for the route
+stage, and the top was finished to GDS. Its final report, with the extracted
+SPEF read at each corner:
+
+::
+
+   final setup slow wns -513.0 ps tns -54044.8 ps violations 428
+   final hold slow wns -296.9 ps tns -28025.2 ps violations 216
+   final setup fast wns 55.3 ps tns 0.0 ps violations 0
+   final hold fast wns -300.8 ps tns -39342.4 ps violations 308
+   final clk slow registers 2104 insertion 367.2 to 706.2 ps mean 439.3 skew 339.0 ps
+
+The scan shift simulation of the final top netlist with the partition's
+final netlist in all four copies passed through all 32 chains (``make
+scan-shift LEVEL=mangalore_lq``, 64 checks).
+
+The first GDS placed bank 0, the mirrored copy, one partition height too low,
+over bank 1, which sign-off's LVS check found (``u_bank0 (lq_bank) is not at
+its place in the GDS``). ``flow/stream.py`` now checks every block copy
+against the DEF's corner and moves one that is off it. Streamed again, bank 0
+was already in its place and nothing was moved, so the cause of the first
+misplacement is not understood.
+
+Sign-off of the top
+-------------------
+
+The whole sign-off run of the top (``signoff run signoff/mangalore_lq.toml
+-j 6``) on this database, with the first GDS, failed as the flow's report
+predicts:
+
+::
+
+   FAIL  slack        63 of 84 items passed
+         fail setup/func/SS: -0.51299 ns (at least 0), u_alloc.tail_entry[2]$_SDFFE_PN0P_/QN to u_alloc.held_pc[1]$_DFFE_PP_/D; 427 of 6077 endpoints miss
+         fail hold/func/SS: -0.29694 ns (at least 0), u_regs.g_counter[3].count[18]$_SDFF_PN0_/QN to u_alloc.bank_pair[12]$_DFF_P_/SI; 215 of 6067 endpoints miss
+   FAIL  electrical   1 of 25 items passed
+         fail slew/func/SS: 423 pins over; worst _14891_/B 1.513 ns (at most 0.32)
+   FAIL  clocks       35 of 44 items passed
+         fail port_skew/func/SS/clk: 0.26685 ns (at most 0.0625), u_merge.vio_valid$_SDFFE_PN0P_/CLK at 0.7062, mean 0.4393
+   FAIL  ir           0 of 2 items passed
+         fail drop/VSS: 2.4609 % (at most 1.9), 17.2 mV at u_bank3 (250.92, 42.093)
+         fail drop/VDD: 2.7024 % (at most 1.9), 18.9 mV at u_bank1 (54.984, 42.477)
+   FAIL  lvs          1 of 3 items passed
+
+It passed the bench and gate simulation on the final netlist (22 runs),
+equivalence, crossings, routing, the grid, coverage, placement, macros and
+the constraint checks. Every timing and electrical miss comes from the
+detoured wires and clock nets of the global route, which no repair was
+allowed to touch in this pass.
