@@ -17,4 +17,5 @@ reached. The record of each run is beside this page.
    "grt-exp", "d30dd16", "mangalore_lq", "global route, 10 iterations", "n/a", "n/a", "n/a", "17,112 to 99", "n/a", "n/a", "top-global-route"
    "grt-full", "d30dd16", "mangalore_lq", "global route, repair stopped", "-578.9 (GRT)", "-251,998", "-414.4 (SS, GRT)", "0", "n/a", "n/a", "top-global-route"
    "route-48b", "7ae9a91", "lq_bank", "ECO, whole sign-off run", "+28.4", "0", "+16.8 (SS), +9.5 (FF)", "0", "0", "3,927", "partition-second-route"
-   "route-48b", "074d16b", "mangalore_lq", "detailed route, 1 violation left", "-461.2 (GRT)", "-56,492", "-304.5 (SS, GRT), -311.5 (FF, GRT)", "0", "1", "n/a", "top-global-route"
+   "route-48b", "074d16b", "mangalore_lq", "GDS, whole sign-off run", "-513.0", "-54,045", "-296.9 (SS), -300.8 (FF)", "0", "0", "n/a", "top-global-route"
+   "targets-48b", "5c699b6", "both", "project checks, flat timing", "-513.0 (flat)", "-54,770", "-350.3 (SS, flat)", "n/a", "n/a", "n/a", "targets-first-pass"
