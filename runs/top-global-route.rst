@@ -197,3 +197,15 @@ equivalence, crossings, routing, the grid, coverage, placement, macros and
 the constraint checks. Every timing and electrical miss comes from the
 detoured wires and clock nets of the global route, which no repair was
 allowed to touch in this pass.
+
+Run again with ``--only lvs,drc`` on the second GDS, both pass:
+
+::
+
+   PASS  lvs          7 of 7 items passed, 204 s
+   PASS  drc          3 of 3 items passed, 1021 s
+         note: the deck ran on 124 of the die's 620 windows; --seed draws others
+         note: 73864 markers lie in 18 rules that stock blocks break too, and are not judged
+
+The whole run's verdict was ``SIGNOFF FAIL mangalore_lq (not signed off): 22
+passed; failed: ir, drc, lvs, slack, clocks, electrical, levels, record``.
