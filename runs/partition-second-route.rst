@@ -79,3 +79,15 @@ Three faults of the project's own files, each fixed after this run:
   the netlist's name. With ``--only gatesim`` all 22 runs pass.
 * The record check has no row yet. ``make signoff`` now runs with
   ``--record``.
+
+A second whole run of the same database with the configuration and models of
+commit 455d7e6 (``signoff run signoff/lq_bank.toml -j 5``) ended open, with
+only the listed items failing:
+
+::
+
+   PASS  gatesim      22 of 22 items passed
+   OPEN  ir           0 of 2 items passed
+         fail drop/VSS: 0.73186 % (at most 0.5), 5.12 mV at hold5113 (76.329, 83.16)
+         fail drop/VDD: 0.50814 % (at most 0.5), 3.56 mV at hold5113 (76.329, 83.43)
+   SIGNOFF OPEN lq_bank (not signed off): 26 passed; open: ir, record

@@ -209,3 +209,20 @@ Run again with ``--only lvs,drc`` on the second GDS, both pass:
 
 The whole run's verdict was ``SIGNOFF FAIL mangalore_lq (not signed off): 22
 passed; failed: ir, drc, lvs, slack, clocks, electrical, levels, record``.
+
+A second whole run on the second GDS, with the configuration of commit
+455d7e6 (``signoff run signoff/mangalore_lq.toml -j 10``), passed LVS and DRC
+and failed only on the two pending rows that those passes made stale, which
+were then removed:
+
+::
+
+   FAIL  lvs          7 of 8 items passed
+         fail pending/*: nothing fails under the pending row mangalore_lq:lvs: remove the row
+   FAIL  drc          3 of 4 items passed
+         fail pending/*: nothing fails under the pending row mangalore_lq:drc: remove the row
+   SIGNOFF FAIL mangalore_lq (not signed off): 22 passed; failed: drc, lvs; open: ir, slack, clocks, electrical, levels, record
+
+With those rows gone, every remaining failure of the top is a listed open
+item.
+
