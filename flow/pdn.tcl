@@ -13,8 +13,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and straps over the cells
-# M5 and M6 straps every 5.4 um (20 rows) leave 85% of M6 tracks to the top's
-# corridor.
+# M6 straps every 5.4 um (20 rows) leave 85% of M6 tracks to the top's
+# corridor. The partition's M5 straps stand every 2.7 um, because at 5.4 um
+# the input and hold buffers crowded between the odd payload macro's halo and
+# the pin edge hung on 5 um of rail and dropped 0.73% on VSS.
 if {$is_partition} {
   define_pdn_grid -name core -voltage_domains CORE -pins M6
 } else {
@@ -22,7 +24,8 @@ if {$is_partition} {
 }
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+set m5_pitch [expr {$is_partition ? 2.7 : 5.4}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -39,8 +42,8 @@ if {!$is_partition} {
   set core_y [expr {double([$core yMin]) / $dbu}]
   set bump_pitch 50.0
   set bump_pad 16.0
-  set strap_width 1.6
-  set strap_spacing 4.0
+  set strap_width 2.0
+  set strap_spacing 2.0
   set summary [dict create]
   foreach line [split [string trim [read [open $build/floorplan.txt]]] \n] {
     dict set summary {*}$line
@@ -48,8 +51,11 @@ if {!$is_partition} {
   set notch_x [dict get $summary notch_x]
   set notch_y [dict get $summary notch_y]
 
-  # Run a VDD and a VSS strap under every bump column and row, and midway
-  set strap_pitch [expr {$bump_pitch / 2}]
+  # Run a VDD and VSS strap pair every 8.3 um, one under each bump column and row
+  # M8 and M9 take at most 2 um a strap, and sign-off gives them 0.4 ohm a
+  # square, so the mesh needs many straps. With one pair every 25 um the top
+  # dropped 2.7%, and with one every 8.3 um about 1.1% in a trial analysis.
+  set strap_pitch [expr {$bump_pitch / 6}]
   set first_bump [expr {$bump_pitch / 2}]
   set vdd_offset [expr {$first_bump - $strap_spacing / 2 - $strap_width - $core_x}]
   set vdd_offset_y [expr {$first_bump - $strap_spacing / 2 - $strap_width - $core_y}]
@@ -65,27 +71,6 @@ if {!$is_partition} {
   # Join the partitions' M6 pins from the M7 straps
   define_pdn_grid -name partitions -macro -cells $partition -voltage_domains CORE
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
-
-  # Record the bumps and their feed points on the M9 straps below each pad
-  set channel [open $build/bumps.txt w]
-  puts $channel "# net x y, then feed points on the net's M9 strap within the pad"
-  for {set column 0} {$first_bump + $column * $bump_pitch + $bump_pad / 2 <= $width} {incr column} {
-    for {set row 0} {$first_bump + $row * $bump_pitch + $bump_pad / 2 <= $height} {incr row} {
-      set x [expr {$first_bump + $column * $bump_pitch}]
-      set y [expr {$first_bump + $row * $bump_pitch}]
-      if {$x + $bump_pad / 2 > $notch_x && $y + $bump_pad / 2 > $notch_y} {
-        continue
-      }
-      set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
-      set strap_x [expr {$net eq "VDD" ? $x + $strap_spacing / 2 : $x - $strap_spacing / 2 - $strap_width}]
-      set points {}
-      foreach step {-6 -3 0 3 6} {
-        lappend points [format "\[\"M9\", %.3f, %.3f\]" $strap_x [expr {$y + $step}]]
-      }
-      puts $channel [format "%s %.1f %.1f %s" $net $x $y [join $points ", "]]
-    }
-  }
-  close $channel
 }
 
 # Join the SRAMs' M4 supply pins from wide M5 straps
@@ -101,5 +86,48 @@ add_pdn_connect -grid memories -layers {M5 M6}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# Record the bumps and their feed points on every M9 strap of the net below each pad
+if {!$is_partition} {
+  set straps [dict create VDD {} VSS {}]
+  foreach rail {VDD VSS} {
+    foreach swire [[$block findNet $rail] getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M9"} {
+          dict lappend straps $rail [list [expr {double([$shape xMin]) / $dbu}] [expr {double([$shape xMax]) / $dbu}]]
+        }
+      }
+    }
+  }
+  set channel [open $build/bumps.txt w]
+  puts $channel "# net x y, then feed points on the net's M9 straps within the pad"
+  for {set column 0} {$first_bump + $column * $bump_pitch + $bump_pad / 2 <= $width} {incr column} {
+    for {set row 0} {$first_bump + $row * $bump_pitch + $bump_pad / 2 <= $height} {incr row} {
+      set x [expr {$first_bump + $column * $bump_pitch}]
+      set y [expr {$first_bump + $row * $bump_pitch}]
+      if {$x + $bump_pad / 2 > $notch_x && $y + $bump_pad / 2 > $notch_y} {
+        continue
+      }
+      set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+      set points {}
+      foreach strap [lsort -unique -real -index 0 [dict get $straps $net]] {
+        set left [expr {max([lindex $strap 0], $x - $bump_pad / 2)}]
+        set right [expr {min([lindex $strap 1], $x + $bump_pad / 2)}]
+        if {$right - $left < 1.0} {
+          continue
+        }
+        foreach step {-6 -3 0 3 6} {
+          lappend points [format "\[\"M9\", %.3f, %.3f\]" [expr {($left + $right) / 2}] [expr {$y + $step}]]
+        }
+      }
+      if {[llength $points] == 0} {
+        error "pdn: no $net strap under the bump at ($x, $y)"
+      }
+      puts $channel [format "%s %.1f %.1f %s" $net $x $y [join $points ", "]]
+    }
+  }
+  close $channel
+  puts "pdn: wrote the bumps and their feed points to $build/bumps.txt"
+}
 write_db $build/pdn.odb
 puts "pdn: wrote $build/pdn.odb"
