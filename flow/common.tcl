@@ -165,12 +165,12 @@ set sram_clock_pins {
 }
 
 # Routing
-# The top is routed as placed, without timing repair after global or detailed
-# routing. Its global route converges only with detours that leave setup and
-# hold misses of hundreds of ps, and its incremental route after a repair
-# did not end in an hour (runs/top-global-route.rst). Sign-off measures the
-# misses.
-set repair_after_routing $is_partition
+# Both levels are repaired on global-route parasitics. Only the partition is
+# repaired again in the ECO stage after detailed routing, because the ECO's
+# incremental global route would see the partition's abstract in place of
+# the routing view that the route stage gives the top (flow/route.tcl).
+set repair_after_global_route 1
+set repair_after_detailed_route $is_partition
 
 # The top keeps only a tenth of each layer in reserve. Its global route
 # overflowed by about a thousand with a quarter, all of it at the notch

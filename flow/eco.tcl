@@ -62,7 +62,7 @@ puts "flow: opened $build/route.odb with $::env(SDC_FILE) and $build/eco_before.
 report_stage_timing eco_before $timing_corners
 
 # Pass a level without repair on as routed
-if {!$repair_after_routing} {
+if {!$repair_after_detailed_route} {
   file copy -force $build/route.odb $build/eco.odb
   file mtime $build/eco.odb [clock seconds]
   file copy -force $build/eco_before_timing.txt $build/eco_timing.txt
