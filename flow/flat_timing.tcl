@@ -97,6 +97,9 @@ if {[llength $regfiles] > 0} {
 
 # Count loaded nets left without parasitics
 # The clock tree's dummy loads drive no net, so they are listed but not counted.
+# The report's second list holds the nets that cross a partition pin: each
+# keeps the top's parasitics, which sta reads last, and the partition's wire
+# between its pin and its cell is left out. Those are counted apart.
 report_parasitic_annotation -report_unannotated > $out.annotation.rpt
 set channel [open $out.annotation.rpt]
 set lines [split [read $channel] \n]
@@ -104,10 +107,14 @@ close $channel
 if {![regexp {Found (\d+) unannotated drivers} [lindex $lines 0] -> listed]} {
   error "flat: no count of unannotated drivers in $out.annotation.rpt"
 }
+set partial_line [lsearch -regexp $lines {^Found \d+ partially unannotated drivers}]
+if {$partial_line < 0 || ![regexp {Found (\d+) partially} [lindex $lines $partial_line] -> partial]} {
+  error "flat: no count of partially unannotated drivers in $out.annotation.rpt"
+}
 set unannotated 0
-foreach line [lrange $lines 1 end] {
+foreach line [lrange $lines 1 [expr {$partial_line - 1}]] {
   set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} {
+  if {$name eq ""} {
     continue
   }
   set name [string map {[ \\[ ] \\]} $name]
@@ -122,7 +129,8 @@ foreach line [lrange $lines 1 end] {
   }
 }
 puts "flat: $listed drivers without parasitics, $unannotated of them loaded"
-set results [list "session $top $mode $corner" "unannotated $unannotated"]
+puts "flat: $partial drivers of nets across a partition pin with the top's parasitics only"
+set results [list "session $top $mode $corner" "unannotated $unannotated" "partial $partial"]
 
 # Report setup and hold
 if {$report_paths} {

@@ -37,6 +37,8 @@ def main():
                     problems.append(f"{clock} reaches no register in {mode} at {corner}")
             if session["unannotated"]:
                 problems.append(f"{session['unannotated']} loaded nets without parasitics in {mode} at {corner}")
+            print(f"flat: {mode} {corner}: {session['partial']} nets across a partition pin "
+                  "carry the top's parasitics only")
             rows.append((mode, corner, session))
 
     # Tabulate slack and find the worst

@@ -19,7 +19,8 @@ def read_session(path):
             lines = handle.read().splitlines()
     except OSError as error:
         raise SessionError(f"{path}: {error.strerror}")
-    session = {"checks": {}, "clocks": {}, "unannotated": None, "name": None, "seconds": None}
+    session = {"checks": {}, "clocks": {}, "unannotated": None, "partial": None, "name": None,
+               "seconds": None}
     for line in lines:
         words = line.split()
         match_clock = CLOCK.match(line)
@@ -28,6 +29,8 @@ def read_session(path):
             session["name"] = words[1:]
         elif words and words[0] == "unannotated" and len(words) == 2 and words[1].isdigit():
             session["unannotated"] = int(words[1])
+        elif words and words[0] == "partial" and len(words) == 2 and words[1].isdigit():
+            session["partial"] = int(words[1])
         elif words and words[0] == "seconds" and len(words) == 2 and words[1].isdigit():
             session["seconds"] = int(words[1])
         elif match_check:
@@ -47,6 +50,6 @@ def read_session(path):
             session["clocks"].setdefault(name, {})[group] = figures
         else:
             raise SessionError(f"{path}: cannot read {line!r}")
-    if session["name"] is None or session["unannotated"] is None or session["seconds"] is None:
+    if None in (session["name"], session["unannotated"], session["partial"], session["seconds"]):
         raise SessionError(f"{path} is incomplete")
     return session
