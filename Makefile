@@ -73,8 +73,8 @@ $(BUILD)/$(2)/pdn.sig: $(COMMON) flow/pdn.tcl $(BUILD)/$(2)/floorplan.odb
 $(BUILD)/$(2)/place.sig: $(COMMON) flow/place.tcl $(BUILD)/$(2)/pdn.odb $(sdc_$(2))
 $(BUILD)/$(2)/abstract.sig: $(COMMON) flow/abstract.tcl $(BUILD)/$(2)/$(BANK_VIEWS_FROM).odb $(sdc_$(2))
 $(BUILD)/$(2)/cts.sig: $(COMMON) flow/cts.tcl $(BUILD)/$(2)/place.odb $(sdc_$(2))
-$(BUILD)/$(2)/route.sig: $(COMMON) flow/route.tcl $(BUILD)/$(2)/cts.odb $(sdc_$(2))
-$(BUILD)/$(2)/eco.sig: $(COMMON) flow/eco.tcl $(BUILD)/$(2)/route.odb $(sdc_$(2))
+$(BUILD)/$(2)/route.sig: $(COMMON) flow/route.tcl flow/routing_view.tcl $(BUILD)/$(2)/cts.odb $(sdc_$(2))
+$(BUILD)/$(2)/eco.sig: $(COMMON) flow/eco.tcl flow/routing_view.tcl $(BUILD)/$(2)/route.odb $(sdc_$(2))
 $(BUILD)/$(2)/finish.sig: $(COMMON) flow/finish.tcl flow/stream.py $(BUILD)/$(2)/eco.odb $(sdc_$(2)) $(gds_$(2))
 
 $(BUILD)/$(2)/synth.v: $(BUILD)/$(2)/synth.sig

@@ -165,12 +165,10 @@ set sram_clock_pins {
 }
 
 # Routing
-# Both levels are repaired on global-route parasitics. Only the partition is
-# repaired again in the ECO stage after detailed routing, because the ECO's
-# incremental global route would see the partition's abstract in place of
-# the routing view that the route stage gives the top (flow/route.tcl).
+# Both levels are repaired on global-route parasitics and again on the
+# extracted wires of the routed database (flow/eco.tcl).
 set repair_after_global_route 1
-set repair_after_detailed_route $is_partition
+set repair_after_detailed_route 1
 
 # The top keeps only a tenth of each layer in reserve. Its global route
 # overflowed by about a thousand with a quarter, all of it at the notch

@@ -13,10 +13,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and straps over the cells
-# M6 straps every 5.4 um (20 rows) leave 85% of M6 tracks to the top's
-# corridor. The partition's M5 straps stand every 2.7 um, because at 5.4 um
-# the input and hold buffers crowded between the odd payload macro's halo and
-# the pin edge hung on 5 um of rail and dropped 0.73% on VSS.
+# M5 and M6 straps every 5.4 um (20 rows) leave 85% of M6 tracks to the top's
+# corridor.
 if {$is_partition} {
   define_pdn_grid -name core -voltage_domains CORE -pins M6
 } else {
@@ -24,8 +22,7 @@ if {$is_partition} {
 }
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-set m5_pitch [expr {$is_partition ? 2.7 : 5.4}]
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -36,16 +36,35 @@ signoff_level() {
   [ $code -eq 0 ] && grep -Eq '"verdict": "(PASS|OPEN)"' "build/signoff/$level/report.json"
 }
 
-# Build both levels to GDS, the partition first
+# Build the partition to GDS
 step macro-views make macro-views
 step flow-bank make finish-bank picture-bank THREADS="$threads"
+
+# Sign off the partition while the top is built
+# The top's sign-off reads the partition's report, so it waits for this one.
+echo "signoff: signoff-bank, beside the top's build"
+bank_start=$(date +%s)
+( jobs="${SIGNOFF_BANK_JOBS:-6}"; signoff_level lq_bank > build/release/signoff-bank.log 2>&1
+  echo $? > build/release/signoff-bank.status ) &
+bank_job=$!
 step flow-top make finish-top picture-top THREADS="$threads"
 
 # Check that the committed feed points are those of this power grid
 step power-sources sh -c "make power-sources && git diff --exit-code signoff/*.sources.toml"
 
-# Run sign-off at each level, the partition first, since the top reads its report
-step signoff-bank signoff_level lq_bank
+# Count the partition's sign-off once it ends
+wait "$bank_job"
+if [ "$(cat build/release/signoff-bank.status 2>/dev/null)" = "0" ]; then
+  passed=$((passed + 1))
+  echo "signoff: signoff-bank passed in $(( $(date +%s) - bank_start )) s"
+else
+  failed=$((failed + 1))
+  failures+=("signoff-bank")
+  tail -30 build/release/signoff-bank.log
+  echo "signoff: signoff-bank FAILED in $(( $(date +%s) - bank_start )) s"
+fi
+
+# Sign off the top
 step signoff-top signoff_level mangalore_lq
 
 # Shift every chain of the final netlists and check the reset with four states
