@@ -165,10 +165,13 @@ set sram_clock_pins {
 }
 
 # Routing
-# Both levels are repaired on global-route parasitics and again on the
-# extracted wires of the routed database (flow/eco.tcl).
+# Both levels are repaired on global-route parasitics. The partition is
+# repaired again on the extracted wires of its routed database (flow/eco.tcl).
+# The top's ECO route of the second full pass ended with 216 markers, most of
+# them on M1 and M2 around 549 added cells, after 1,964 s, so the top passes
+# its routed database on.
 set repair_after_global_route 1
-set repair_after_detailed_route 1
+set repair_after_detailed_route $is_partition
 
 # The top keeps only a tenth of each layer in reserve. Its global route
 # overflowed by about a thousand with a quarter, all of it at the notch
