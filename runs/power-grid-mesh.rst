@@ -72,8 +72,24 @@ Trial, M5 straps every 2.7 um in place of 5.4 um              0.23%     0.29%
 ============================================================  ========  ========
 
 Feeding the partition at twice as many points changed nothing, so the drop
-is the partition's own. The M5 straps now stand every 2.7 um in the
-partition, which blocks 11.6% of its M5 tracks in place of 5.8%. The top
-keeps its M5 straps every 5.4 um.
+is the partition's own.
+
+M5 straps every 2.7 um (commit d5eb5c7) were then tried in a whole build of
+the partition, and taken back (commit acbb23c). They block 11.6% of the
+partition's M5 tracks in place of 5.8%, and its timing at SS fell on the
+path from a probe input through the filter hash to a key clock gate:
+
+==============================  ====================  ====================
+Setup at SS                     M5 every 5.4 um       M5 every 2.7 um
+==============================  ====================  ====================
+After repair at global route    +10.8 ps              -22.3 ps
+After detailed routing          +22.3 ps              -36.1 ps
+After the ECO stage             +29.1 ps              -52.9 ps, flow stops
+==============================  ====================  ====================
+
+The partition's drop therefore stays open with the grid of the first pass.
+A fix must add rail where the buffers crowd without taking M5 from the
+routing elsewhere, for example straps only beside the payload macros, or
+must keep those buffers away from the macro's halo.
 
 Sign-off figures of the second full pass are in ``clean-signoff``.

@@ -19,3 +19,9 @@ reached. The record of each run is beside this page.
    "route-48b", "7ae9a91", "lq_bank", "ECO, whole sign-off run", "+28.4", "0", "+16.8 (SS), +9.5 (FF)", "0", "0", "3,927", "partition-second-route"
    "route-48b", "074d16b", "mangalore_lq", "GDS, whole sign-off run", "-513.0", "-54,045", "-296.9 (SS), -300.8 (FF)", "0", "0", "n/a", "top-global-route"
    "targets-48b", "5c699b6", "both", "project checks, flat timing", "-513.0 (flat)", "-54,770", "-350.3 (SS, flat)", "n/a", "n/a", "n/a", "targets-first-pass"
+   "grt-view", "fe6acce", "mangalore_lq", "global route and repair, trial on route-48b's clock tree", "+3.1 (GRT)", "0", "+5.3 (FF, GRT)", "0", "2 after a trial detailed route", "n/a", "top-routing-view"
+   "m5-2p7", "d5eb5c7", "lq_bank", "ECO, stopped on setup", "-52.9", "-169.9", "+17.3 (SS), +8.6 (FF)", "0", "0", "n/a", "power-grid-mesh"
+   "route-48c", "acbb23c", "lq_bank", "ECO, whole sign-off run", "+28.4", "0", "+16.8 (SS), +9.5 (FF)", "0", "0", "3,927", "clean-signoff"
+   "route-48c", "acbb23c", "mangalore_lq", "ECO detailed route, stopped", "-8.6 (before ECO)", "-20.6", "-39.9 (FF, before ECO)", "0", "216", "n/a", "clean-signoff"
+   "route-48c", "ca0810a", "mangalore_lq", "GDS as routed, whole sign-off run", "-8.6", "-20.6", "+6.5 (SS), -41.1 (FF)", "0", "0", "2,175", "clean-signoff"
+   "targets-48c", "ca0810a", "both", "project checks, flat timing", "-65.6 (flat)", "-1,969", "-73.0 (FF, flat)", "n/a", "n/a", "n/a", "clean-signoff"

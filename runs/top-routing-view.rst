@@ -84,5 +84,36 @@ Hold at FF after repair                not repaired        +5.3 ps
 =====================================  ==================  ==================
 
 A net's excess is the half-perimeter of its routing guides less that of its
-pins. Detailed routing of this trial database is recorded below once it
-ends.
+pins.
+
+Detailed routing of the trial database (four threads, the partition's own
+abstract back in place) took 3,317 s and went from 5,401 markers after its
+first iteration through 663 to two, both on one net where it met bank 0's
+east edge on M6:
+
+::
+
+   violation type: Metal Spacing
+           srcs: inst:u_bank0 net:net4562
+           bbox = (97.9680, 176.7680) - (97.9730, 176.8000) on Layer M6
+
+A second detailed route after freeing that net's wires worked over the whole
+die again and still had 85 markers after its first iteration, when it was
+stopped to free the cores for the full build. The route stage now frees the
+wires of the nets with markers and routes again, twice at most, and stops if
+markers remain.
+
+The ECO stage's first part, on the trial's routed database with its two
+markers, read the extracted wires and repaired:
+
+::
+
+   timing: eco_before setup slow wns 43.6 ps tns 0.0 ps violations 0
+   timing: eco_before hold slow wns -5.7 ps tns -7.9 ps violations 2
+   timing: eco_before hold fast wns -25.8 ps tns -2417.2 ps violations 210
+   eco: 400 cells added, 0 removed, 84 changed in layout or place
+   eco: wires of 566 nets freed for routing
+   eco: global route in 44 s
+
+Its detailed route was not run on the trial. The full build of the second
+pass is recorded in ``clean-signoff``.
