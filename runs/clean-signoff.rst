@@ -114,6 +114,10 @@ What stays open
 
 * The top's ECO route (216 markers, mostly M1 and M2 around the added cells)
   needs another attempt, so that hold at FF, the slew pins and the port skew
-  can be repaired after routing.
+  can be repaired after routing. A trial of the ECO stage on this routed top
+  without ``repair_design`` stopped in setup repair with ``[ERROR RSZ-0074]
+  Failed to build tree from global routes for pin '_19137_/Y'``, so the
+  incremental global route of the routed database does not serve the
+  resizer's rebuffering at the top yet.
 * The partition's static drop, for which M5 straps every 2.7 um cost too much
   setup (``power-grid-mesh``).
