@@ -24,6 +24,33 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Add an M5 strap pair beside each payload macro's halo
+# The core straps stop at a macro's halo, which left the input and hold
+# buffers between the odd macro and the pin edge 5 um from the nearest M5
+# strap, and the partition at 0.73% of VSS drop in sign-off (run route-48c).
+# One pair just outside the halo, on the side of the logic, took a trial
+# analysis of that database to 0.24%.
+set memory_halo 2.0
+if {$is_partition} {
+  set core [$block getCoreArea]
+  set core_x [expr {double([$core xMin]) / $dbu}]
+  set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $payload_macro} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < $core_middle} {
+      set pair_left [expr {double([$box xMax]) / $dbu + $memory_halo + 0.36}]
+    } else {
+      set pair_left [expr {double([$box xMin]) / $dbu - $memory_halo - 0.36 - 0.312}]
+    }
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+      -offset [expr {$pair_left + 0.06 - $core_x}] -number_of_straps 1
+    puts [format "pdn: M5 strap pair at x = %.3f um beside %s" $pair_left [$inst getName]]
+  }
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -74,7 +101,7 @@ if {!$is_partition} {
 # Each payload macro draws 2 mW through its M4 pin stripes, so it gets its own
 # 1 um M5 straps every 3 um, tied up to the M6 straps.
 define_pdn_grid -name memories -macro -cells [list $payload_macro $ssit_macro] \
-  -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+  -voltage_domains CORE -halo [lrepeat 4 $memory_halo]
 add_pdn_stripe -grid memories -layer M5 -width 1.0 -spacing 0.5 -pitch 3.0 -offset 0.75
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
