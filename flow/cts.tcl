@@ -73,6 +73,86 @@ proc clocks_registers {net} {
   return 0
 }
 
+# Clock the registers north of a partition across it
+# The tree reached the strip between bank 0 and the north edge only around
+# the partition's west side, so those registers were clocked up to 108 ps
+# after the mean in the routed top (run route-48c), where port registers may
+# be 62.5 ps off. Each group of leaf buffers in such a strip is moved from
+# its driver outside the strip to a new buffer among them, so that the feed
+# crosses the partition on M7. The new buffer stands beside the tree's branch
+# buffer above that driver and shares its input, since the repeaters that the
+# tree builder put between them carry the detour.
+if {!$is_partition} {
+  set die [$block getDieArea]
+  set strip_buffer_master [[ord::get_db] findMaster [lindex $clock_buffers end]]
+  set strip_count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$die yMax] - [$box yMax] > 20 * $dbu} {
+      continue
+    }
+    set groups {}
+    foreach net [tree_nets [$block findNet clk]] {
+      set leaf [$net getFirstOutput]
+      if {$leaf eq "NULL" || ![clocks_registers $net]} {
+        continue
+      }
+      lassign [[$leaf getInst] getLocation] x y
+      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMax]} {
+        continue
+      }
+      set driver [[[[$leaf getInst] findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] x y
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMax]} {
+        continue
+      }
+      dict lappend groups [[$driver getInst] getName] [$leaf getInst]
+    }
+    dict for {driver_name leaves} $groups {
+      set driver [$block findInst $driver_name]
+      set branch $driver
+      while {[string match wire* [$branch getName]]} {
+        set branch [[[[$branch findITerm A] getNet] getFirstOutput] getInst]
+      }
+      set feed [[$branch findITerm A] getNet]
+      set sum_x 0
+      set sum_y 0
+      foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set buffer [odb::dbInst_create $block $strip_buffer_master clkbuf_strip_$strip_count]
+      set strip_net [odb::dbNet_create $block clknet_strip_$strip_count]
+      $strip_net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $strip_net
+      foreach leaf $leaves {
+        set input [$leaf findITerm A]
+        $input disconnect
+        $input connect $strip_net
+      }
+      $buffer setLocation [expr {$sum_x / [llength $leaves]}] [expr {$sum_y / [llength $leaves]}]
+      $buffer setPlacementStatus PLACED
+      set old_net [[$driver findITerm Y] getNet]
+      if {[llength [$old_net getITerms]] == 1} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old_net
+      }
+      puts [format "cts: %d leaf buffers north of %s moved from %s to %s at (%.1f, %.1f) um" \
+        [llength $leaves] [$inst getName] $driver_name [$buffer getName] \
+        [expr {double($sum_x) / [llength $leaves] / $dbu}] [expr {double($sum_y) / [llength $leaves] / $dbu}]]
+      incr strip_count
+    }
+  }
+}
+
 # Drive each SRAM clock pin from a buffer beside the nearest register leaf
 # The buffer takes its input from the leaf buffer's own input, so the SRAM is
 # clocked at the leaf registers' time. A 25 fF SRAM clock pin on the leaf net
