@@ -141,6 +141,17 @@ set timing_corners {slow fast}
 set setup_margin 25
 set hold_margin 10
 set slew_margin 10
+# The top is passed on as routed, so its repair on global-route parasitics
+# keeps more in reserve. Its broadcast nets to the four partitions reached
+# 1.31 times their estimated slew once routed (0.418 ns for 0.319 ns), and
+# its setup lost 11 ps more than the margin (run route-48c).
+if {$is_partition} {
+  set route_setup_margin $setup_margin
+  set route_slew_margin $slew_margin
+} else {
+  set route_setup_margin 50
+  set route_slew_margin 30
+}
 
 # Clock tree
 # Clock wires are estimated on M5, where the trunks run. The platform's

@@ -54,8 +54,8 @@ estimate_parasitics -global_routing
 report_stage_timing groute_before_repair $timing_corners
 if {$repair_after_global_route} {
   global_route -start_incremental
-  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
   detailed_placement
   check_placement -verbose
