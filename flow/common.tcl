@@ -141,8 +141,8 @@ set timing_corners {slow fast}
 set setup_margin 25
 set hold_margin 10
 set slew_margin 10
-# The top is passed on as routed, so its repair on global-route parasitics
-# keeps more in reserve. Its broadcast nets to the four partitions reached
+# The top's repair on global-route parasitics keeps more in reserve, so that
+# its ECO stays small. Its broadcast nets to the four partitions reached
 # 1.31 times their estimated slew once routed (0.418 ns for 0.319 ns), and
 # its setup lost 11 ps more than the margin (run route-48c).
 if {$is_partition} {
@@ -176,13 +176,10 @@ set sram_clock_pins {
 }
 
 # Routing
-# Both levels are repaired on global-route parasitics. The partition is
-# repaired again on the extracted wires of its routed database (flow/eco.tcl).
-# The top's ECO route of the second full pass ended with 216 markers, most of
-# them on M1 and M2 around 549 added cells, after 1,964 s, so the top passes
-# its routed database on.
+# Both levels are repaired on global-route parasitics, and again on the
+# extracted wires of their routed databases (flow/eco.tcl).
 set repair_after_global_route 1
-set repair_after_detailed_route $is_partition
+set repair_after_detailed_route 1
 
 # The top keeps only a tenth of each layer in reserve. Its global route
 # overflowed by about a thousand with a quarter, all of it at the notch
