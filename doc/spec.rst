@@ -256,6 +256,12 @@ The three clocks are asynchronous to each other. ``clk`` is the only clock of
 the partitions. Setup uncertainty is 30 ps and hold uncertainty 8 ps on every
 clock, and hold is also checked at the fast corner.
 
+The top's registers in the strip north of bank 0 take their clock across the
+partition on M7, from a buffer that stands beside a branch buffer of the tree
+in the central channel. Reached round the partition, as the tree builder
+first did, they were clocked up to 108 ps after the mean, and the port
+registers among them broke the port budgets' 62.5 ps.
+
 Apart from the resets, two groups of signals cross between clocks, and each
 crosses through ``lq_sync`` (two flops per bit) on its control alone. The
 register port uses a four-phase request/acknowledge handshake. The requester holds ``reg_we``,
@@ -499,13 +505,13 @@ first estimate of the workload's power is about 57 mW, which puts the top's
 drop near its share, so the first extracted run sets the width and pitch of
 the M7 to M9 straps.
 
-========================================  ===========  ==========
-Figure                                    Estimate     Measured
-========================================  ===========  ==========
-Workload power (testbench, workload run)  about 57 mW  to be measured
-Static drop, top                          limit 1.9%   to be measured
-Static drop, partition                    limit 0.5%   to be measured
-========================================  ===========  ==========
+========================================  ===========  ======================
+Figure                                    Estimate     Measured (route-48d)
+========================================  ===========  ======================
+Workload power (testbench, workload run)  about 57 mW  64.8 mW
+Static drop, top                          limit 1.9%   VDD 1.134%, VSS 1.063%
+Static drop, partition                    limit 0.5%   VDD 0.260%, VSS 0.221%
+========================================  ===========  ======================
 
 Budgets to hold at the first placement
 --------------------------------------

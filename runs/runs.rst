@@ -25,3 +25,6 @@ reached. The record of each run is beside this page.
    "route-48c", "acbb23c", "mangalore_lq", "ECO detailed route, stopped", "-8.6 (before ECO)", "-20.6", "-39.9 (FF, before ECO)", "0", "216", "n/a", "clean-signoff"
    "route-48c", "ca0810a", "mangalore_lq", "GDS as routed, whole sign-off run", "-8.6", "-20.6", "+6.5 (SS), -41.1 (FF)", "0", "0", "2,175", "clean-signoff"
    "targets-48c", "ca0810a", "both", "project checks, flat timing", "-65.6 (flat)", "-1,969", "-73.0 (FF, flat)", "n/a", "n/a", "n/a", "clean-signoff"
+   "route-48d", "356d9ae", "lq_bank", "GDS, whole sign-off run (PASS)", "+8.4", "0", "+9.3 (FF)", "0", "0", "3,923", "third-pass"
+   "route-48d", "356d9ae", "mangalore_lq", "GDS as routed, whole sign-off run", "+23.3", "0", "-6.6 (SS), -18.1 (FF)", "0", "0", "2,227", "third-pass"
+   "targets-48d", "356d9ae", "both", "project checks, flat timing", "-36.8 (flat)", "-522", "-54.3 (FF, flat)", "n/a", "n/a", "n/a", "third-pass"
