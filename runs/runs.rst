@@ -28,3 +28,5 @@ reached. The record of each run is beside this page.
    "route-48d", "356d9ae", "lq_bank", "GDS, whole sign-off run (PASS)", "+8.4", "0", "+9.3 (FF)", "0", "0", "3,923", "third-pass"
    "route-48d", "356d9ae", "mangalore_lq", "GDS as routed, whole sign-off run", "+23.3", "0", "-6.6 (SS), -18.1 (FF)", "0", "0", "2,227", "third-pass"
    "targets-48d", "356d9ae", "both", "project checks, flat timing", "-36.8 (flat)", "-522", "-54.3 (FF, flat)", "n/a", "n/a", "n/a", "third-pass"
+   "eco-48d", "fb73693", "mangalore_lq", "ECO and GDS, whole sign-off run", "+33.3", "0", "+17.1 (SS), +6.6 (FF)", "0", "0", "2,231", "third-pass"
+   "targets-eco-48d", "fb73693", "both", "flat timing", "+13.3 (flat)", "0", "-29.7 (FF, flat)", "n/a", "n/a", "n/a", "third-pass"
