@@ -356,6 +356,17 @@ by about 3.5 ns. At the head it holds the incoming bit for the half cycle that
 protects hold against the upstream chain. The TAP's flops are not scanned,
 and the TAP stays in reset while ``test_mode`` is high.
 
+While shifting, the tester drives ``clk`` and ``reg_clk`` from one 100 MHz
+shift clock, with both rising edges at the same time at the pins. The two
+clocks are then synchronous, so the ``shift`` constraints time every scan path
+between them, each through its lockup latch, for setup and hold at both
+corners. Only the functional paths between the two clocks keep the
+asynchronous bound of the other modes, at the flops' D pins, which no flop
+samples while ``scan_en`` is high. The flat timing run lists each lockup
+latch's paths in and out in ``shift``. The scan shift simulation has no cell
+or wire delays, so it shows the chains' order and connections, and the
+timing of the crossings rests on the flat timing run.
+
 ================  ======  ===============
 Level             Chains  Flops per chain
 ================  ======  ===============

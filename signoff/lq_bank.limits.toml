@@ -32,3 +32,8 @@ uncertainty_ns = [0.008, 0.030]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# Outline, fixed at RTL freeze: a square of side 85.968 um at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7400

@@ -119,3 +119,10 @@ max = 8
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 39999
+
+# Outline, fixed at RTL freeze: the partition side of 85.968 um from its 52% starting
+# utilization gives a die of 3P + 48 by 2P + 24 um (305.904 x 195.936 um, northeast quarter
+# notched); the figure counts the bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 60000

@@ -58,9 +58,10 @@ step floorplan-top make check-top BANK_VIEWS_FROM=place
 step clock-gates-bank python3 tests/dft/clock_gate_enable.py build/lq_bank/place.v
 step clock-gates-top python3 tests/dft/clock_gate_enable.py build/mangalore_lq/place.v
 
-# Judge constraints and taps before routing
+# Judge constraints and taps before routing, on both placed levels
+# The top reads the partition views written from the partition's placed database above.
 step early-bank signoff_step build/ci/early-bank run signoff/lq_bank.toml --early build/lq_bank/place.odb --out build/ci/early-bank
-step early-top signoff_step build/ci/early-top run signoff/mangalore_lq.toml --early build/mangalore_lq/synth.v --out build/ci/early-top
+step early-top signoff_step build/ci/early-top run signoff/mangalore_lq.toml --early build/mangalore_lq/place.odb --out build/ci/early-top
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

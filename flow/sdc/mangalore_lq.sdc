@@ -80,6 +80,11 @@ proc outputs_of {patterns} {
   return [get_ports -filter "direction == output" $patterns]
 }
 
+# Functional data pins of a clock's flops
+proc flop_data_pins {clock} {
+  return [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "lib_pin_name == D"]
+}
+
 # Count port delays from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
@@ -149,10 +154,20 @@ set_output_delay {*}$tck_outside -min 0 [get_ports tdo]
 # Register port handshake
 # reg_clk and clk are asynchronous. The request and acknowledge cross through two-flop
 # synchronizers, and the access fields and read data are held stable while they are sampled.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks reg_clk] -to [all_registers -clock clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [all_registers -clock clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [all_registers -clock reg_clk]
-set_false_path -hold -from [get_clocks clk] -to [all_registers -clock reg_clk]
+# In shift the tester drives both clocks from one shift clock with their rising edges together
+# at the pins. The crossings are then bounded at the flops' functional D pins alone, and the
+# scan paths between the two clocks, each through a lockup latch, keep their setup and hold.
+if {$sdc_mode eq "shift"} {
+  set to_clk [flop_data_pins clk]
+  set to_reg_clk [flop_data_pins reg_clk]
+} else {
+  set to_clk [all_registers -clock clk]
+  set to_reg_clk [all_registers -clock reg_clk]
+}
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks reg_clk] -to $to_clk
+set_false_path -hold -from [get_clocks reg_clk] -to $to_clk
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to $to_reg_clk
+set_false_path -hold -from [get_clocks clk] -to $to_reg_clk
 
 # TAP and BIST controller
 # tck and clk are asynchronous. The start request and the status cross through two-flop
