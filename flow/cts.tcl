@@ -153,6 +153,61 @@ if {!$is_partition} {
   }
 }
 
+# Move stray sinks to the nearest leaf buffer of their clock
+# Global placement left the TAP's controller in the west strip beside bank 0
+# and its fail-record register beside the BIST controller, and the tree
+# builder put two controller sinks on a leaf among the fail-record flops,
+# 126 um from its buffer. Their tck pins then broke the clock slew limit
+# (runs route-48d and eco-48d). A sink more than twice the cluster diameter
+# from its leaf buffer is moved to the nearest leaf buffer of the same clock.
+set stray_limit [expr {2 * $clock_cluster_diameter * $dbu}]
+foreach port [$block getBTerms] {
+  set root [$port getNet]
+  if {$root eq "NULL" || [$root getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaves {}
+  foreach net [tree_nets $root] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend leaves $net
+    }
+  }
+  foreach net $leaves {
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$iterm isOutputSignal] || [$master isBlock] || [string match BUF* [$master getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance <= $stray_limit} {
+        continue
+      }
+      set best ""
+      set best_distance $distance
+      foreach other $leaves {
+        lassign [[[$other getFirstOutput] getInst] getLocation] other_x other_y
+        set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$other_distance < $best_distance && [clocks_registers $other]} {
+          set best $other
+          set best_distance $other_distance
+        }
+      }
+      if {$best eq ""} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      puts [format "cts: %s/%s moved from %s, %.1f um away, to %s, %.1f um away" [$inst getName] \
+        [[$iterm getMTerm] getName] [$net getName] [expr {double($distance) / $dbu}] [$best getName] \
+        [expr {double($best_distance) / $dbu}]]
+    }
+  }
+}
+
 # Drive each SRAM clock pin from a buffer beside the nearest register leaf
 # The buffer takes its input from the leaf buffer's own input, so the SRAM is
 # clocked at the leaf registers' time. A 25 fF SRAM clock pin on the leaf net
