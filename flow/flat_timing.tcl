@@ -80,11 +80,50 @@ if {$spefs ne "none"} {
   }
 }
 
+# Count port delays from the top's own registers, as the top's sign-off does
+# In the top's sign-off the partitions and SRAMs are macros, which the arrival helper leaves
+# out of the mean clock arrival that port delays count from. Here the partitions are read
+# flat, so each time the constraints source the helper, its register list is cut down to
+# the top's registers. Counted over the partitions' registers as well, the reference lay
+# later by the partitions' deeper tree and moved every port budget with it.
+set macro_cells {fakeram7_256x32 fakeregfile_32x46 lq_bank}
+proc count_from_top_registers {command code result operation} {
+  if {![string match */signoff/sdc.tcl [lindex $command end]]} {
+    return
+  }
+  catch {rename ::clock_arrival::every_latency {}}
+  rename ::clock_arrival::latencies ::clock_arrival::every_latency
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [every_latency [concat $skip $::macro_cells]] {
+      dict for {pin corners} $pins {
+        if {![regexp {^u_bank\d+/} [sta::get_full_name $pin]]} {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    return $found
+  }
+  puts "flat: port delays count from the top's registers alone"
+}
+if {$top eq "mangalore_lq"} {
+  trace add execution source leave count_from_top_registers
+}
+
 # Read the mode's constraints on the built tree
 set ::clock_tree_built 1
 set ::sdc_mode $mode
 read_sdc $sdc
 puts "flat: read $sdc with sdc_mode $mode"
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {[info exists ::clock_arrival::chosen]} {
+    foreach key [array names ::clock_arrival::chosen $name,*] {
+      puts "flat: $name port delays count from [lindex [split $key ,] 1]"
+      lappend port_references "reference $name [lindex [split $key ,] 1]"
+    }
+  }
+}
 
 # Derate the payload register files as the partition's constraints do
 # The top's constraints name only the store-set SRAM, and the register files
@@ -97,9 +136,10 @@ if {[llength $regfiles] > 0} {
 
 # Count loaded nets left without parasitics
 # The clock tree's dummy loads drive no net, so they are listed but not counted.
-# The report's second list holds the nets that cross a partition pin: each
-# keeps the top's parasitics, which sta reads last, and the partition's wire
-# between its pin and its cell is left out. Those are counted apart.
+# The report's second list holds nets with only part of their wire, such as a
+# net across a partition pin read from one level's SPEF alone. The flat run
+# reads one stitched SPEF in which every such net has both sides, so the
+# summary fails on any net in either list.
 report_parasitic_annotation -report_unannotated > $out.annotation.rpt
 set channel [open $out.annotation.rpt]
 set lines [split [read $channel] \n]
@@ -131,6 +171,9 @@ foreach line [lrange $lines 1 [expr {$partial_line - 1}]] {
 puts "flat: $listed drivers without parasitics, $unannotated of them loaded"
 puts "flat: $partial drivers of nets across a partition pin with the top's parasitics only"
 set results [list "session $top $mode $corner" "unannotated $unannotated" "partial $partial"]
+if {[info exists port_references]} {
+  set results [concat $results $port_references]
+}
 
 # Report setup and hold
 if {$report_paths} {
@@ -146,6 +189,73 @@ if {$report_paths} {
   }
 }
 
+# Count slew violations across the hierarchy
+# A partition's view sets the limit at its pins, while here the slew is read
+# at the cells behind them, on both levels' wires.
+if {$report_paths} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set slew_report [sta::redirect_string_end]
+  set slew_violations 0
+  set worst_slew 0.0
+  foreach line [split $slew_report \n] {
+    if {[regexp {^\s*\S+\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> slew]} {
+      incr slew_violations
+      set worst_slew [expr {max($worst_slew, $slew)}]
+    }
+  }
+  set channel [open $out.slew.rpt w]
+  puts -nonewline $channel $slew_report
+  close $channel
+  set line [format "slew violations %d worst %.1f" $slew_violations $worst_slew]
+  lappend results $line
+  puts "flat: $mode $corner $line"
+}
+
+# Report each lockup latch's crossing in shift
+# Every chain passes a lockup latch where it changes clock or enters a partition, and the
+# latch holds the bit for half a cycle. Each latch's paths in and out are listed here.
+if {$mode eq "shift"} {
+  set latches [get_cells -hierarchical -quiet -filter "ref_name =~ DLLx*" *scan_lockup_*]
+  set channel [open $out.lockup.rpt w]
+  puts $channel [format "%-40s %-8s %-8s %10s %10s %10s %10s" latch clock to \
+    "setup in" "hold in" "setup out" "hold out"]
+  set worst_hold ""
+  set worst_setup ""
+  foreach latch $latches {
+    set name [get_full_name $latch]
+    set figures {}
+    foreach {side pin} [list in [get_pins $name/D] out [get_pins $name/Q]] {
+      foreach delay {max min} {
+        set path [find_timing_paths -through $pin -path_delay $delay -group_path_count 1]
+        if {[llength $path] == 0} {
+          error "flat: no $delay path through [get_full_name $pin]"
+        }
+        set slack [expr {[get_property $path slack] * 1.0}]
+        lappend figures $slack
+        if {$delay eq "min" && ($worst_hold eq "" || $slack < $worst_hold)} {
+          set worst_hold $slack
+        }
+        if {$delay eq "max" && ($worst_setup eq "" || $slack < $worst_setup)} {
+          set worst_setup $slack
+        }
+        if {$side eq "out" && $delay eq "min"} {
+          set capture [get_property [get_property $path endpoint_clock] name]
+        }
+      }
+    }
+    set clock [get_name [lindex [get_property [get_pins $name/CLK] clocks] 0]]
+    puts $channel [format "%-40s %-8s %-8s %10.1f %10.1f %10.1f %10.1f" $name $clock $capture {*}$figures]
+  }
+  close $channel
+  if {[llength $latches] == 0} {
+    error "flat: no lockup latch found"
+  }
+  set line [format "lockup latches %d setup %.1f hold %.1f" [llength $latches] $worst_setup $worst_hold]
+  lappend results $line
+  puts "flat: $mode $corner $line, listed in $out.lockup.rpt"
+}
+
 # Record every register's clock arrival
 # The latencies come from the arrival helper that the constraints source, so
 # they are those that port budgets count from: the active edge of each
@@ -157,7 +267,11 @@ foreach library [get_lib_cells */*] {
     lappend skip [get_name $library]
   }
 }
-set latencies [::clock_arrival::latencies [lsort -unique $skip]]
+set every_latency ::clock_arrival::latencies
+if {[info commands ::clock_arrival::every_latency] ne ""} {
+  set every_latency ::clock_arrival::every_latency
+}
+set latencies [$every_latency [lsort -unique $skip]]
 set arrivals [open $out.arrivals.txt w]
 foreach clock [all_clocks] {
   set name [get_name $clock]

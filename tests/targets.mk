@@ -82,13 +82,23 @@ FLAT_DIR = $(TARGETS_OUT)/flat
 CLOCK_DIR = $(TARGETS_OUT)/clock
 FLAT_MODES ?= func shift capture mbist
 TARGET_CORNERS ?= slow fast
-FLAT_SPEFS = $(foreach index,0 1 2 3,$(BANK_SPEF)@u_bank$(index)) $(TOP_SPEF)
+FLAT_SPEF = $(FLAT_DIR)/flat.spef
 session_inputs = flow/flat_timing.tcl flow/common.tcl /opt/signoff/sdc.tcl
 
 targets-inputs:
 
 $(FLAT_DIR)/inputs.sig: targets-inputs
-	$(call inputs_sig,$(session_inputs) $(TOP_TIMING_SDC) $(BANK_NETLIST) $(TOP_NETLIST) $(BANK_SPEF) $(TOP_SPEF))
+	$(call inputs_sig,$(session_inputs) $(TOP_TIMING_SDC) $(BANK_NETLIST) $(TOP_NETLIST) $(BANK_SPEF) $(TOP_SPEF) \
+	  tests/targets/stitch_spef.py)
+
+# Join each partition's parasitics to the top's at the partition pins
+$(FLAT_SPEF): $(FLAT_DIR)/inputs.sig
+	@echo "targets: stitching $(BANK_SPEF) into $(TOP_SPEF)"
+	$(PYTHON) tests/targets/stitch_spef.py --top $(TOP_SPEF) --partition $(BANK_SPEF) \
+	  --instances u_bank0 u_bank1 u_bank2 u_bank3 --out $@.new > $(FLAT_DIR)/stitch.log 2>&1 \
+	  || { cat $(FLAT_DIR)/stitch.log; exit 1; }
+	@cat $(FLAT_DIR)/stitch.log
+	@mv $@.new $@
 
 $(CLOCK_DIR)/lq_bank.sig: targets-inputs
 	$(call inputs_sig,$(session_inputs) $(BANK_TIMING_SDC) $(BANK_NETLIST) $(BANK_SPEF))
@@ -106,9 +116,9 @@ define timing_session
 	  > $(1).log 2>&1; then grep '^flat: wrote' $(1).log; else grep -v '^Warning' $(1).log | tail -20; fi
 endef
 
-$(FLAT_DIR)/%.txt: $(FLAT_DIR)/inputs.sig
+$(FLAT_DIR)/%.txt: $(FLAT_DIR)/inputs.sig $(FLAT_SPEF)
 	$(call timing_session,$(FLAT_DIR)/$*,TIMING_TOP=mangalore_lq TIMING_NETLISTS="$(BANK_NETLIST) $(TOP_NETLIST)" \
-	  TIMING_SPEFS="$(FLAT_SPEFS)" TIMING_SDC=$(TOP_TIMING_SDC) \
+	  TIMING_SPEFS="$(FLAT_SPEF)" TIMING_SDC=$(TOP_TIMING_SDC) \
 	  TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)))
 
 $(CLOCK_DIR)/lq_bank_%.txt: $(CLOCK_DIR)/lq_bank.sig

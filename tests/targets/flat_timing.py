@@ -37,8 +37,28 @@ def main():
                     problems.append(f"{clock} reaches no register in {mode} at {corner}")
             if session["unannotated"]:
                 problems.append(f"{session['unannotated']} loaded nets without parasitics in {mode} at {corner}")
-            print(f"flat: {mode} {corner}: {session['partial']} nets across a partition pin "
-                  "carry the top's parasitics only")
+            if session["partial"]:
+                problems.append(f"{session['partial']} nets across a partition pin lack one level's "
+                                f"parasitics in {mode} at {corner}")
+            for clock in ("clk",):
+                if clock not in session["references"]:
+                    problems.append(f"no port reference for {clock} in {mode} at {corner}")
+                else:
+                    print(f"flat: {mode} {corner}: {clock} port delays count from "
+                          f"{session['references'][clock]}")
+            slew = session["slew"]
+            if slew is None:
+                problems.append(f"no slew count in {mode} at {corner}")
+            elif slew["violations"]:
+                problems.append(f"{slew['violations']} pins over their slew limit in {mode} at {corner} "
+                                f"(worst {slew['worst']:.1f} ps)")
+            if mode == "shift":
+                lockup = session["lockup"]
+                if lockup is None or lockup["latches"] == 0:
+                    problems.append(f"no lockup latch crossing reported in shift at {corner}")
+                else:
+                    print(f"flat: shift {corner}: {lockup['latches']} lockup latches, worst setup "
+                          f"{lockup['setup']:.1f} ps, worst hold {lockup['hold']:.1f} ps")
             rows.append((mode, corner, session))
 
     # Tabulate slack and find the worst
