@@ -12,9 +12,16 @@ set ::clock_tree_built [expr {[file tail $database] ne "place.odb"}]
 open_stage $database $corner
 
 # Take parasitics from the wires where they exist
+# The extracted wires reach the timer only when read back as SPEF. Without
+# that, the views of route-49 timed the partition on its pin loads alone and
+# gave clock to output 255 ps where the partition's own timing read 344 ps,
+# so the top met setup that flat timing missed by 85 ps.
 if {[file tail $database] in {route.odb eco.odb final.odb}} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  puts "abstract: extracted parasitics of the routed wires"
+  set spef $build/abstract_$corner.spef
+  write_spef $spef
+  read_spef $spef
+  puts "abstract: extracted parasitics of the routed wires into $spef and read them back"
 } else {
   estimate_parasitics -placement
 }
@@ -22,6 +29,23 @@ if {[file tail $database] in {route.odb eco.odb final.odb}} {
 # Write the timing model of this corner
 write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib
 puts "abstract: wrote $build/${design}_$corner.lib from $database"
+
+# Hold every input pin of the view to the cells' slew limit
+# The model gives the pins no max_transition, so the top repaired none of its
+# nets into a partition, and 547 partition pins of route-49's routed top took
+# up to 0.74 ns where sign-off saw no limit. Behind each input pin stands its
+# port buffer, whose own limit now stands at the pin.
+set channel [open $build/${design}_$corner.lib]
+set text [read $channel]
+close $channel
+set limited [regsub -all {(\n(\s*)direction : input;)} $text "\\1\n\\2max_transition : $liberty_max_slew;" text]
+if {$limited == 0} {
+  error "abstract: no input pin found in $build/${design}_$corner.lib"
+}
+set channel [open $build/${design}_$corner.lib w]
+puts -nonewline $channel $text
+close $channel
+puts "abstract: $limited input pins held to $liberty_max_slew ps"
 
 # Write the abstract once, with the slow corner
 if {$corner eq "slow"} {

@@ -141,6 +141,8 @@ set timing_corners {slow fast}
 set setup_margin 25
 set hold_margin 10
 set slew_margin 10
+# Every cell's Liberty max_transition, which sign-off holds each pin to at SS
+set liberty_max_slew 320
 # The top's repair on global-route parasitics keeps more in reserve, so that
 # its ECO stays small. Its broadcast nets to the four partitions reached
 # 1.31 times their estimated slew once routed (0.418 ns for 0.319 ns), and
