@@ -96,6 +96,66 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [lsort $pins]
 }
 
+# Size up drivers whose slew on the extracted wires is near the limit
+# repair_design judges each net on its own wire estimate. The top's nets from
+# the west strip to the partitions detour round them, so their extracted load
+# is larger than that estimate, and their small drivers (INVx2, INVx3, BUFx2)
+# passed repair_design while sign-off read up to 0.341 ns at their outputs
+# (7 pins over 0.32 ns on route-49's routed top). The SPEF stays on a net
+# whose driver is swapped, so each driver within the slew margin of its limit
+# takes the smallest stronger cell of its function and threshold that brings
+# its extracted slew inside the margin.
+set slew_target [expr {$liberty_max_slew * (1.0 - $slew_margin / 100.0)}]
+set_max_transition $slew_target [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 1
+set slew_report [sta::redirect_string_end]
+set_max_transition $liberty_max_slew [current_design]
+set slow_drivers {}
+foreach line [split $slew_report \n] {
+  if {[regexp {^\s*(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [get_property $pin direction] eq "output"} {
+      lappend slow_drivers $pin
+    }
+  }
+}
+set sized 0
+foreach pin $slow_drivers {
+  set inst [get_cells -of_objects $pin]
+  set master [get_property $inst ref_name]
+  if {![regexp {^([A-Za-z0-9]+)x[0-9p]+[a-z]*(_ASAP7_75t_[A-Z]+)$} $master -> function flavour]} {
+    continue
+  }
+  set area [get_property [lindex [get_lib_cells */$master] 0] area]
+  set candidates {}
+  foreach cell [get_lib_cells */${function}x*$flavour] {
+    set name [get_name $cell]
+    set usable [expr {[get_property $cell area] > $area}]
+    foreach pattern $dont_use_cells {
+      if {[string match $pattern $name]} {
+        set usable 0
+      }
+    }
+    if {$usable && [lsearch -exact -index 0 $candidates $name] < 0} {
+      lappend candidates [list $name [get_property $cell area]]
+    }
+  }
+  set before [get_property $pin slew_max]
+  foreach candidate [lsort -real -index 1 $candidates] {
+    if {![replace_cell $inst [lindex $candidate 0]]} {
+      continue
+    }
+    if {[get_property $pin slew_max] <= $slew_target} {
+      break
+    }
+  }
+  incr sized
+  puts [format "eco: %s %s to %s, slew %.1f to %.1f ps on the extracted wire" [get_full_name $pin] \
+    $master [get_property $inst ref_name] $before [get_property $pin slew_max]]
+}
+puts "eco: $sized drivers sized up for slew on the extracted wires"
+
 # Repair slew, setup and hold
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
