@@ -174,6 +174,7 @@ include tests/tests.mk
 
 # Targets that sign-off does not measure, and flat timing
 include tests/targets.mk
+include flow/handoff.mk
 
 # Picture of the placed top for the README (doc/images/mangalore_lq_placed.png)
 .PHONY: picture-placed

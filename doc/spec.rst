@@ -397,9 +397,12 @@ The program is March SS, whose six elements hold 1 + 5 + 5 + 5 + 5 + 1 = 22
 operations for each address, over four data backgrounds. All ten macros are
 tested at once over the 256-word address space, one operation a cycle, so the
 program takes 22 x 256 x 4 = 22,528 cycles. The overheads come on top of this.
-They are the request crossing from ``tck``, the pipeline drain between
-elements, and the 150-cycle shift of the fail records. The limit is 40,000
-cycles, which leaves about 17,000 cycles for them. Testing the macros one after
+They are the request crossing from ``tck``, a 32-cycle drain of the search
+pipeline before the first element, a 2-cycle flush after the last, and the
+shift of the 150 fail-record bits into the controller's capture register, one
+bit every four cycles (600 cycles). Each element starts in the cycle after the
+previous one ends. From start to done the program takes 23,135 cycles. The limit is 40,000
+cycles. Testing the macros one after
 another would take 22 x 4 x (2 x 256 + 8 x 32) = 67,584 cycles, which is why
 they run together.
 
@@ -437,10 +440,13 @@ outline follows from P and the 12 um channel limit. Across the south row there
 are a west strip, bank 1, a channel, bank 2, a channel, bank 3 and an east
 strip, so the width is 3P + 48 um. From south to north there are the bank row,
 the central channel, bank 0 and a north strip, so the height is 2P + 24 um. For
-P = 82 the die is 294 x 188 um. The notch is half of each (147 x 94 um), so the
-south row and the central channel fill the height below it exactly, and the
-outline covers about 41,450 um2. The only top area wider than 12 um is the top
-logic region east of bank 0, about 53 x 82 um.
+P = 82 the die would be 294 x 188 um. The first synthesis set P to 85.968 um
+(7,390 um2, the outline goal being at most 7,400 um2), so the die is
+305.904 x 195.936 um, a bounding box of 59,938 um2 against the goal of at
+most 60,000 um2. The notch is half of each (152.952 x 97.968 um), so the south
+row and the central channel fill the height below it exactly, and the outline
+covers about 44,950 um2. The only top area wider than 12 um is the top logic
+region east of bank 0, about 55 x 86 um.
 
 ::
 
@@ -488,7 +494,7 @@ and the top's global route overflowed there. The corridor is therefore 40 um
 deep (625 M6 tracks), the gaps between the south banks and the channel east
 of the notch take repeaters only, so that top logic stays in its region, and
 the top keeps a tenth of each layer in reserve for the router in place of a
-quarter (``runs/top-global-route.rst``). Check the corridor in the
+quarter (the run record of the top's first global route). Check the corridor in the
 partition's abstract and the top's global-route congestion map.
 
 ================  ======================================  ==========
@@ -502,7 +508,7 @@ Power
 -----
 
 Bumps stand on a 50 um grid over the outline, VDD and VSS in a checkerboard,
-so about 16 of them fall on the die. They are given to sign-off as source
+so 18 of them (9 VDD and 9 VSS) fall on the die. They are given to sign-off as source
 points across each bump pad. The top mesh on M8 and M9 feeds the partitions'
 M6 supply pins through M7.
 
