@@ -692,11 +692,11 @@ These figures rest on models that are not final:
 Open items
 ----------
 
-The partition is signed off. Its whole sign-off run in route-48d, from
-``make signoff`` on a clean clone, ended ``SIGNOFF PASS`` with 27 checks
-passed. The block as a whole is not signed off. The top passes DRC, LVS, its
-static drop and its port budgets, with setup at +33.3 ps at SS and hold at
-+6.6 ps at FF and +17.1 ps at SS (run eco-48d). These items are open:
+The partition is signed off: its whole sign-off run in route-49 ended
+``SIGNOFF PASS`` with 28 checks passed. The block as a whole is not signed
+off. The top of route-49c passes 28 of its 29 sign-off checks, with setup at
++29.6 ps at SS and hold at +9.7 ps at FF and +21.4 ps at SS. These items are
+open:
 
 .. list-table:: Open items
    :header-rows: 1
@@ -704,18 +704,15 @@ static drop and its port budgets, with setup at +33.3 ps at SS and hold at
    * - Item
      - Figure
      - Run
-   * - Slew at SS at the top
-     - 5 pins over 0.32 ns, worst ``_12464_/Y`` at 0.340 ns
-     - eco-48d
    * - Clock slew at TT at the top
-     - 5 clock pins of the ``tck`` tree over 60 ps, worst ``u_tap.state[6]`` at 64.8 ps
-     - route-48d, eco-48d
+     - 6 clock pins of one register-port event counter over 60 ps, worst ``u_regs.g_counter[9].count[14]`` at 64.5 ps
+     - route-49c
    * - Flat timing across the hierarchy
-     - Hold -29.7 ps at FF (363 endpoints) and -13.6 ps at SS (4 endpoints). Setup met at +13.3 ps.
-     - targets-eco-48d
-   * - One clean ``make signoff`` with the top's ECO stage
-     - Not yet run. Run eco-48d ran in the clone of route-48d, with the stage signatures brought up to date by hand.
-     - eco-48d
+     - Setup -7.5 ps at SS on 9 endpoints (fan-out register to bank 3's search-key clock gates, and bank 3's candidate to the merge). Hold met at +3.1 ps at FF, no pin over the slew limit.
+     - targets-49c
+   * - One clean ``make signoff`` with this flow
+     - Not yet run. Route-49c's top was built on route-49's partition in a build folder of its own.
+     - route-49c
 
 The figures on this page will be refreshed from the release run, the next
 clean ``make signoff`` with the top's ECO stage on.

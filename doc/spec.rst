@@ -522,13 +522,13 @@ first estimate of the workload's power is about 57 mW, which puts the top's
 drop near its share, so the first extracted run sets the width and pitch of
 the M7 to M9 straps.
 
-========================================  ===========  ======================
-Figure                                    Estimate     Measured (route-48d)
-========================================  ===========  ======================
-Workload power (testbench, workload run)  about 57 mW  64.8 mW
-Static drop, top                          limit 1.9%   VDD 1.134%, VSS 1.063%
-Static drop, partition                    limit 0.5%   VDD 0.260%, VSS 0.221%
-========================================  ===========  ======================
+========================================  ===========  ==========================================
+Figure                                    Estimate     Measured
+========================================  ===========  ==========================================
+Workload power (testbench, workload run)  about 57 mW  65.2 mW (route-49c)
+Static drop, top                          limit 1.9%   VDD 1.131%, VSS 1.105% (route-49c)
+Static drop, partition                    limit 0.5%   VDD 0.260%, VSS 0.221% (route-49)
+========================================  ===========  ==========================================
 
 Budgets to hold at the first placement
 --------------------------------------

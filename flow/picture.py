@@ -19,10 +19,11 @@ view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
 view.set_config("ghost-cells-visible", "false")
 
-# Show the routing layers and the outline alone, since the cells' own layers
-# would cover the wires
-colours = {20: 0x4a90d9, 30: 0xe67e22, 40: 0x27ae60, 50: 0xc0392b, 60: 0x8e44ad,
-           70: 0x16a085, 80: 0x95a5a6, 90: 0x34495e, 235: 0x000000}
+# Show the cells' M1 and the signal layers, and leave out the M8 and M9 mesh
+# The mesh covers the whole die and would hide the partitions, macros and
+# channels below it.
+colours = {19: 0xb0b0b0, 20: 0x4a90d9, 30: 0xe67e22, 40: 0x27ae60, 50: 0xc0392b,
+           60: 0x8e44ad, 70: 0x16a085, 235: 0x000000}
 for layer in view.each_layer():
     layer.visible = layer.source_layer in colours and layer.source_datatype == 0
     if layer.visible:

@@ -30,3 +30,8 @@ reached. The record of each run is beside this page.
    "targets-48d", "356d9ae", "both", "project checks, flat timing", "-36.8 (flat)", "-522", "-54.3 (FF, flat)", "n/a", "n/a", "n/a", "third-pass"
    "eco-48d", "fb73693", "mangalore_lq", "ECO and GDS, whole sign-off run", "+33.3", "0", "+17.1 (SS), +6.6 (FF)", "0", "0", "2,231", "third-pass"
    "targets-eco-48d", "fb73693", "both", "flat timing", "+13.3 (flat)", "0", "-29.7 (FF, flat)", "n/a", "n/a", "n/a", "third-pass"
+   "route-49", "85a5b1a", "lq_bank", "GDS, whole sign-off run (PASS)", "+8.4", "0", "+9.3 (FF)", "0", "0", "3,923", "fourth-pass"
+   "route-49", "57d2d5a", "mangalore_lq", "ECO and GDS, whole sign-off run", "+34.9", "0", "+17.8 (SS), +6.3 (FF)", "0", "0", "2,230", "fourth-pass"
+   "targets-49", "a8aba5b", "both", "flat timing on stitched parasitics", "-85.3 (flat)", "-2,680", "+3.6 (FF, flat)", "n/a", "n/a", "n/a", "fourth-pass"
+   "route-49c", "08fbe1e", "mangalore_lq", "ECO and GDS, whole sign-off run", "+29.6", "0", "+21.4 (SS), +9.7 (FF)", "0", "0", "2,267", "fourth-pass"
+   "targets-49c", "08fbe1e", "both", "flat timing and project checks", "-7.5 (flat)", "-25.9", "+3.1 (FF, flat)", "n/a", "n/a", "n/a", "fourth-pass"
