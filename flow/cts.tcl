@@ -208,6 +208,91 @@ foreach port [$block getBTerms] {
   }
 }
 
+# Split far sinks off a leaf onto a buffer of their own
+# In route-49c a leaf behind the clock gate of an event counter reached its
+# flops 55 to 73 um from its buffer, and their clock pins took 64.5 ps at TT
+# against the 60 ps limit. The step above leaves such leaves alone, because a
+# sink behind a clock gate may take no other leaf. Sinks farther than the
+# cluster diameter from their leaf buffer move to a new buffer among them,
+# which shares the leaf buffer's input, one buffer for each group of far sinks
+# within half the cluster diameter.
+set split_master [[ord::get_db] findMaster [lindex $clock_buffers 1]]
+set split_limit [expr {$clock_cluster_diameter * $dbu}]
+set split_count 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set clock_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend clock_nets $net
+    }
+  }
+  set splits_before $split_count
+  foreach net $clock_nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set feed [[[$driver getInst] findITerm A] getNet]
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$iterm isOutputSignal] || [$master isBlock] || [string match BUF* [$master getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $split_limit} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+    if {$feed eq "NULL"} {
+      continue
+    }
+
+    # Group the far sinks, each group within half the diameter of its first sink
+    while {[llength $far] > 0} {
+      lassign [lindex $far 0] first seed_x seed_y
+      set group {}
+      set rest {}
+      foreach entry $far {
+        lassign $entry iterm x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $split_limit / 2} {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set far $rest
+      set sum_x 0
+      set sum_y 0
+      foreach entry $group {
+        incr sum_x [lindex $entry 1]
+        incr sum_y [lindex $entry 2]
+      }
+      set buffer [odb::dbInst_create $block $split_master clkbuf_split_$split_count]
+      set split_net [odb::dbNet_create $block clknet_split_$split_count]
+      $split_net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $split_net
+      foreach entry $group {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $split_net
+      }
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      puts [format "cts: %d sinks of %s moved to %s at (%.1f, %.1f) um" [llength $group] [$net getName] \
+        [$buffer getName] [expr {double($sum_x) / [llength $group] / $dbu}] \
+        [expr {double($sum_y) / [llength $group] / $dbu}]]
+      incr split_count
+    }
+  }
+  if {$split_count == $splits_before} {
+    break
+  }
+}
+
 # Drive each SRAM clock pin from a buffer beside the nearest register leaf
 # The buffer takes its input from the leaf buffer's own input, so the SRAM is
 # clocked at the leaf registers' time. A 25 fF SRAM clock pin on the leaf net

@@ -188,6 +188,16 @@ budgets between the levels: a minimum input delay that the top really
 gives, so that the partition needs no such hold buffer, and the merge's
 margin against the partition's later candidate arcs.
 
+A second clock-tree step was written for this after route-49c and tried only
+at the clock-tree stage on route-49c's placed top (not routed or signed off):
+far sinks of any leaf, gated ones included, move to a new buffer among them
+that shares the leaf buffer's input, one buffer for each group within 20 um.
+It added 7 buffers (counters 8 and 9 and one ``tck`` leaf) and left no
+register farther than 60 um from its leaf buffer (4 had been 55 to 73 um
+away), with the stage's timing unchanged (setup +33.3 ps at SS, hold
++10.0 ps at FF). It moves nothing in the partition, whose sinks all lie
+within 40 um of their leaf buffers.
+
 Scan shift simulation of route-49c's final netlists passes at both levels
 (``make scan-shift``), and so does the four-state check (``make xcheck``).
 
@@ -205,7 +215,8 @@ What stays open
 
 * Flat timing setup -7.5 ps at SS (route-49c), above.
 * The top's clock slew at six flops of event counter 9 (route-49c), above:
-  the second cause of this class after the TAP's stray sinks.
+  the second cause of this class after the TAP's stray sinks. The split step
+  that answers it has run only to the clock-tree stage.
 * The TAP's controller is placed in the west strip, not in the east strip as
   the plan has it, because a placement region stopped global placement.
 * In route-49c's ECO the stage reported ``wires of 0 nets freed`` while it
