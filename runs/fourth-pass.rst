@@ -210,8 +210,8 @@ LEF abstract, Liberty at three corners, netlists, SPEF, SDC of every mode,
 scan chain order (32 chains traced) and the BIST program. Its Liberty came
 from route-49's top with the partition views of the old abstract stage. Run
 again from an empty folder on route-49c's databases at 61fdba3, it wrote and
-checked all 28 views, and the BIST program and scan order pages it writes
-matched the committed ones. ``signoff run --release`` was not run, since the
+checked all 28 views, and the BIST program page that it writes
+matched the committed one. ``signoff run --release`` was not run, since the
 top is not signed off.
 
 What stays open
