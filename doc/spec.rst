@@ -539,9 +539,17 @@ Budget                                                    Figure
 Period at SS, 0.63 V, 100 C                               1,250 ps, with 30 ps setup uncertainty and a 5% derate
 Placed worst slack, with scan flops and clock gates       no worse than -62 ps (the 5% derate)
 Wire from the fan-out register to the bank's filter test  at most 400 ps, and 450 ps from the register's clock to a bank pin
+Transition at a partition's clock pin, SS                 at most 40 ps, from a buffer beside the pin
+Transition at a partition's other input pins, SS          at most 150 ps
 SRAM clock to read data                                   218 ps typical, taken as 240 ps
 SLVT cells                                                at most 35%
 Partition utilization at the start                        52%
 Top channels and strips                                   at most 12 um wide
 Cells                                                     25,000 per partition and 10,000 at the top until the first synthesis
 ========================================================  ==========
+
+The partition's timing views have one figure for each setup or hold arc and no
+slew index, so they are right only for the edges that they were written at. The
+partition is therefore built and modelled at the two transitions above, its views
+carry them as pin limits, and the top's repair holds its nets into the partitions
+to them.

@@ -4,7 +4,6 @@ source [file dirname [info script]]/common.tcl
 set corner $::env(CORNER)
 set database $::env(VIEW_DB)
 
-# Read the constraints without input drivers, which the model would add to every arc
 # Each corner is written in a session of its own, because with several corners
 # loaded every view gets the slow corner's clock to output.
 set ::writing_timing_model 1
@@ -30,22 +29,26 @@ if {[file tail $database] in {route.odb eco.odb final.odb}} {
 write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib
 puts "abstract: wrote $build/${design}_$corner.lib from $database"
 
-# Hold every input pin of the view to the cells' slew limit
-# The model gives the pins no max_transition, so the top repaired none of its
-# nets into a partition, and 547 partition pins of route-49's routed top took
-# up to 0.74 ns where sign-off saw no limit. Behind each input pin stands its
-# port buffer, whose own limit now stands at the pin.
+# Hold every input pin of the view to the transition that the partition was built for
+# The model gives the pins no max_transition and its arcs no slew index. Without a
+# limit the top repaired none of its nets into a partition (547 pins of route-49's
+# routed top took up to 0.74 ns), and with the cells' 320 ps limit flat timing still
+# found bank 3's paths up to 57 ps worse than the views (route-49c).
 set channel [open $build/${design}_$corner.lib]
 set text [read $channel]
 close $channel
-set limited [regsub -all {(\n(\s*)direction : input;)} $text "\\1\n\\2max_transition : $liberty_max_slew;" text]
+set limited [regsub -all {(\n(\s*)direction : input;)} $text "\\1\n\\2max_transition : $::partition_input_slew;" text]
 if {$limited == 0} {
   error "abstract: no input pin found in $build/${design}_$corner.lib"
+}
+set clock_pattern "(pin\\(\"clk\"\\) \\{\\s*direction : input;\\s*max_transition : )$::partition_input_slew;"
+if {[regsub $clock_pattern $text "\\1$::partition_clock_slew;" text] != 1} {
+  error "abstract: no clock pin found in $build/${design}_$corner.lib"
 }
 set channel [open $build/${design}_$corner.lib w]
 puts -nonewline $channel $text
 close $channel
-puts "abstract: $limited input pins held to $liberty_max_slew ps"
+puts "abstract: $limited input pins held to $::partition_input_slew ps, the clock pin to $::partition_clock_slew ps"
 
 # Write the abstract once, with the slow corner
 if {$corner eq "slow"} {

@@ -342,6 +342,47 @@ foreach entry $sram_clocks {
   puts [format "cts: [$inst getName]/$pin on [$buffer getName], beside leaf [$leaf_buffer getName] %.1f um away" \
     [expr {double($best_distance) / $dbu}]]
 }
+# Drive each partition's clock pin from a buffer beside it
+# The partition's views were written for a 40 ps edge at this pin and have no
+# slew index. The tree's leaves reached three of the four pins over long wires
+# (250 ps at SS in route-49c), which left bank 3's candidate registers 31 ps
+# later in flat timing than in its views. The buffer takes the pin's own net,
+# so the partition keeps the tree's arrival plus one buffer.
+if {!$is_partition} {
+  set pin_buffer_master [[ord::get_db] findMaster $clock_root_buffer]
+  set pin_buffer_width [$pin_buffer_master getWidth]
+  set pin_buffer_height [$pin_buffer_master getHeight]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition} {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "cts: [$inst getName]/clk is not connected"
+    }
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set box [$inst getBBox]
+    if {$pin_y > ([$box yMin] + [$box yMax]) / 2} {
+      set y [expr {[$box yMax] + $dbu}]
+    } else {
+      set y [expr {[$box yMin] - $dbu - $pin_buffer_height}]
+    }
+    set buffer [odb::dbInst_create $block $pin_buffer_master clkbuf_pin_[$inst getName]]
+    set pin_net [odb::dbNet_create $block clknet_pin_[$inst getName]]
+    $pin_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $pin_net
+    $iterm disconnect
+    $iterm connect $pin_net
+    $buffer setLocation [expr {$pin_x - $pin_buffer_width / 2}] $y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: [$inst getName]/clk on [$buffer getName] at (%.1f, %.1f) um, fed from [$net getName]" \
+      [expr {double($pin_x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+}
 global_connect
 detailed_placement
 
