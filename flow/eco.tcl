@@ -113,16 +113,39 @@ set slew_report [sta::redirect_string_end]
 set_max_transition $liberty_max_slew [current_design]
 set slow_drivers {}
 foreach line [split $slew_report \n] {
-  if {[regexp {^\s*(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
-    set pin [get_pins -quiet $name]
-    if {$pin ne "" && [get_property $pin direction] eq "output"} {
-      lappend slow_drivers $pin
-    }
+  if {![regexp {^\s*(\S+)\s+([\d.]+)\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name limit]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+
+  # Take the driver of a load pin with a lower limit of its own, such as a partition input
+  if {[get_property $pin direction] eq "output"} {
+    lappend slow_drivers [list $pin $pin $limit]
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] == 1} {
+    lappend slow_drivers [list $driver $pin [expr {$limit * (1.0 - $slew_margin / 100.0)}]]
   }
 }
 set sized 0
-foreach pin $slow_drivers {
+set done {}
+foreach entry $slow_drivers {
+  lassign $entry pin check target
   set inst [get_cells -of_objects $pin]
+  if {[dict exists $done [get_full_name $inst]] && [get_property $check slew_max] <= $target} {
+    continue
+  }
+  dict set done [get_full_name $inst] 1
+
+  # Leave the clock nets to the clock tree
+  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
   set master [get_property $inst ref_name]
   if {![regexp {^([A-Za-z0-9]+)x[0-9p]+[a-z]*(_ASAP7_75t_[A-Z]+)$} $master -> function flavour]} {
     continue
@@ -141,18 +164,21 @@ foreach pin $slow_drivers {
       lappend candidates [list $name [get_property $cell area]]
     }
   }
-  set before [get_property $pin slew_max]
+  if {[llength $candidates] == 0} {
+    continue
+  }
+  set before [get_property $check slew_max]
   foreach candidate [lsort -real -index 1 $candidates] {
     if {![replace_cell $inst [lindex $candidate 0]]} {
       continue
     }
-    if {[get_property $pin slew_max] <= $slew_target} {
+    if {[get_property $check slew_max] <= $target} {
       break
     }
   }
   incr sized
-  puts [format "eco: %s %s to %s, slew %.1f to %.1f ps on the extracted wire" [get_full_name $pin] \
-    $master [get_property $inst ref_name] $before [get_property $pin slew_max]]
+  puts [format "eco: %s %s to %s, slew at %s %.1f to %.1f ps on the extracted wire" [get_full_name $pin] \
+    $master [get_property $inst ref_name] [get_full_name $check] $before [get_property $check slew_max]]
 }
 puts "eco: $sized drivers sized up for slew on the extracted wires"
 
