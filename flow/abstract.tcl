@@ -6,7 +6,6 @@ set database $::env(VIEW_DB)
 
 # Each corner is written in a session of its own, because with several corners
 # loaded every view gets the slow corner's clock to output.
-set ::writing_timing_model 1
 set ::clock_tree_built [expr {[file tail $database] ne "place.odb"}]
 open_stage $database $corner
 

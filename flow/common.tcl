@@ -7,6 +7,10 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set partition lq_bank
 set is_partition [expr {$design eq $partition}]
+
+# Time the partition at the edges that the top gives its pins
+set ::budget_edges $is_partition
+
 set_thread_count $::env(THREADS)
 
 # Views by corner

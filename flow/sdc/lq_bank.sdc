@@ -39,19 +39,24 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Input transitions and loads
+# Input drivers, and the edges that the top gives
 # The timing views have no slew index, so their arcs hold only for the edges that they
 # were written at (route-49c's top gave 250 ps on three clock pins and up to 274 ps on
 # data pins at SS, and flat timing found bank 3's paths 31 to 57 ps worse than its
-# views). The partition is therefore built and modelled at the transitions below, and
-# its views give the same figures to the top as pin limits. Data pins take the fastest
-# edge for hold.
+# views). The flow sets budget_edges, so the partition is built and its views written
+# at the transitions below, which the views also give the top as pin limits. Data pins
+# take the fastest edge for hold. Sign-off reads the drivers instead, and views carry
+# no driver, because write_timing_model would add the clock driver's delay to every arc.
 set ::partition_clock_slew 40
 set ::partition_input_slew 150
-set data_inputs [all_inputs -no_clocks]
-set_input_transition $::partition_clock_slew [get_ports clk]
-set_input_transition -max $::partition_input_slew $data_inputs
-set_input_transition -min 0 $data_inputs
+if {[info exists ::budget_edges] && $::budget_edges} {
+  set data_inputs [all_inputs -no_clocks]
+  set_input_transition $::partition_clock_slew [get_ports clk]
+  set_input_transition -max $::partition_input_slew $data_inputs
+  set_input_transition -min 0 $data_inputs
+} else {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Derates
