@@ -183,8 +183,11 @@ foreach entry $slow_drivers {
 puts "eco: $sized drivers sized up for slew on the extracted wires"
 
 # Repair slew, setup and hold
+# Setup is repaired by sizing, threshold and pin swaps alone. Rebuffering needs
+# a tree from the global routes of each net, and on route-50's partition it
+# stopped the stage (RSZ-0074: found route to 1 pins, expected 53).
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 
 # Legalize new and resized cells around the locked rest
