@@ -185,43 +185,15 @@ puts "eco: $sized drivers sized up for slew on the extracted wires"
 # Repair slew
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 
-# Repair setup by threshold swaps and size-ups on the failing paths
+# Repair setup by threshold swaps on the failing paths
 # repair_timing rebuilds the parasitics of each net that it touches from the
 # net's global routes, and on route-50's partition it stopped the stage on one
 # (RSZ-0074: found route to 1 pins, expected 53), with or without buffering.
-# Each pass takes the paths within the margin and tries, cell by cell, its SL
-# flavour, whose layout is the same, and then the next larger size. A change
-# stays only if the path's endpoint gains and the worst slack does not fall.
-proc endpoint_slack {pin} {
-  return [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
-}
-proc worst_setup_slack {} {
-  return [get_property [lindex [find_timing_paths -path_delay max] 0] slack]
-}
-proc larger_cell {master} {
-  global dont_use_cells
-  if {![regexp {^([A-Za-z0-9]+)x[0-9p]+[a-z]*(_ASAP7_75t_[A-Z]+)$} $master -> function flavour]} {
-    return ""
-  }
-  set area [get_property [lindex [get_lib_cells */$master] 0] area]
-  set best ""
-  set best_area 0
-  foreach cell [get_lib_cells */${function}x*$flavour] {
-    set name [get_name $cell]
-    set cell_area [get_property $cell area]
-    set usable [expr {$cell_area > $area && ($best eq "" || $cell_area < $best_area)}]
-    foreach pattern $dont_use_cells {
-      if {[string match $pattern $name]} {
-        set usable 0
-      }
-    }
-    if {$usable} {
-      set best $name
-      set best_area $cell_area
-    }
-  }
-  return $best
-}
+# Each pass moves the L and R cells of the paths within the margin to SL,
+# whose layout is the same. Every cell changed during the incremental global
+# route loses its wires, so the pass tries no change that it might undo: in
+# route-50b, trial swaps and size-ups with undo left 338 markers after the
+# ECO's detailed route.
 for {set pass 1} {$pass <= 3} {incr pass} {
   set paths [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
     -slack_max $setup_margin]
@@ -229,56 +201,34 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     break
   }
 
-  # Take the cells and endpoints from the paths first, since each change frees the paths
-  set work {}
+  # Take the cells from the paths first, since each change frees the paths
+  set cells {}
   foreach path $paths {
-    set cells {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} {
         continue
       }
       set inst [get_cells -quiet -of_objects $pin]
-      if {$inst ne ""} {
-        lappend cells $inst
-      }
-    }
-    lappend work [list [get_property $path endpoint] $cells]
-  }
-  set kept 0
-  foreach entry $work {
-    lassign $entry endpoint cells
-    foreach inst $cells {
-      set master [get_property $inst ref_name]
-      if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master] || ![string match *_ASAP7_75t_* $master]} {
+      if {$inst eq ""} {
         continue
       }
-      set choices {}
+      set master [get_property $inst ref_name]
+      if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} {
+        continue
+      }
       if {[regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} swapped]} {
-        lappend choices $swapped
-      }
-      set larger [larger_cell $master]
-      if {$larger ne ""} {
-        lappend choices $larger
-      }
-      foreach choice $choices {
-        set slack_before [endpoint_slack $endpoint]
-        set worst_before [worst_setup_slack]
-        set master [get_property $inst ref_name]
-        if {![replace_cell $inst $choice]} {
-          continue
-        }
-        if {[endpoint_slack $endpoint] > $slack_before + 0.1 && [worst_setup_slack] >= $worst_before - 0.1} {
-          incr kept
-        } else {
-          replace_cell $inst $master
-        }
+        dict set cells [get_full_name $inst] [list $inst $swapped]
       }
     }
   }
-  puts [format "eco: setup pass %d, %d paths within %.1f ps, %d changes kept, worst slack now %.1f ps" \
-    $pass [llength $paths] $setup_margin $kept [worst_setup_slack]]
-  if {$kept == 0} {
+  dict for {name entry} $cells {
+    replace_cell {*}$entry
+  }
+  set worst [get_property [lindex [find_timing_paths -path_delay max] 0] slack]
+  puts [format "eco: setup pass %d, %d paths within %.1f ps, %d cells to SL, worst slack now %.1f ps" \
+    $pass [llength $paths] $setup_margin [dict size $cells] $worst]
+  if {[dict size $cells] == 0} {
     break
   }
 }
@@ -321,9 +271,18 @@ set removed [expr {[dict size $cells_before] + $added - [llength [$block getInst
 puts "eco: $added cells added, $removed removed, [expr {[dict size $changed_cells] - $added}] changed in layout or place"
 
 # Free the wires of every net whose pins changed or moved
+# Nets that the repair changed during the incremental global route have lost
+# their wires already, and are counted apart.
 set freed 0
+set unwired 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unwired
+    }
     continue
   }
   set pins {}
@@ -341,7 +300,7 @@ foreach net [$block getNets] {
     incr freed
   }
 }
-puts "eco: wires of $freed nets freed for routing"
+puts "eco: wires of $freed nets freed for routing, $unwired nets without wires already"
 
 # Route the freed nets globally
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt

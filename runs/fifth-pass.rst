@@ -61,3 +61,42 @@ The first commit set input transitions in place of the drivers everywhere,
 and the early check in CI failed on it (``sdc``: ``no set_driving_cell for
 both edges, min and max``, 350 inputs in each mode). The third commit keeps
 the drivers for sign-off.
+
+ECO setup repair on a routed partition
+--------------------------------------
+
+The first clean run of this flow, route-50 (ca0934f, ten threads), stopped in
+the partition's ECO. At the flow's budget edges its routed partition read
+-9.5 ps at SS on nine search-key clock-gate enables (inputs ``lw1_line[8]``,
+``pr1_line[8]``, ``lw2_line[1]``), the class that the 150 ps edge moves, and
+``repair_timing -setup`` stopped the stage::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_51104_/Y'
+   and net '_20862_' at grid (20805, 67545): found route to 1 pins, expected 53
+
+The earlier routed partitions met setup on their extracted wires, so their
+ECOs never reached this repair. With ``-skip_buffering -skip_gate_cloning``
+(408167a) it stopped in the same place, since the resizer rebuilds each
+touched net's parasitics from its global routes whatever the move. The ECO
+now repairs setup on its own (7f97ccf): for each path within the 25 ps margin
+it tries every cell's SL flavour, whose layout is the same, and the next
+larger size, and keeps a change only where the endpoint gains and the worst
+slack holds. A first version read the paths' points after changing cells and
+crashed in ``sta::Properties::getProperty``, so the cells are now taken from
+the paths before any change. On route-50's routed partition::
+
+   eco: setup pass 1, 10 paths within 25.0 ps, 15 changes kept, worst slack now -8.4 ps
+   eco: setup pass 2, 9 paths within 25.0 ps, 4 changes kept, worst slack now -8.2 ps
+   eco: setup pass 3, 9 paths within 25.0 ps, 3 changes kept, worst slack now -8.2 ps
+
+These paths are long from the pin (filter hash, filter test and the key
+registers' enable), and the swaps gain little on them. The figure is at the
+150 ps budget edge. Sign-off, with the drivers, and the views, which give
+the top these arcs, decide whether the levels together meet them.
+
+The same probe explained the ECO's ``wires of 0 nets freed`` of route-49c.
+Repair during an incremental global route removes the wires of every net
+that it touches: on route-49's routed partition, 320 hold buffers left 2,073
+nets without wires, none before. The ECO's own loop then finds nothing left
+to free, although every changed net is routed again. The count in the log is
+misleading, and it was left as it is in this pass.
