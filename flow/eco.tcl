@@ -69,7 +69,11 @@ puts "flow: opened $build/route.odb with $::env(SDC_FILE) and $build/eco_before.
 report_stage_timing eco_before $timing_corners
 
 # Pass a level without repair on as routed
-if {!$repair_after_detailed_route} {
+# The partition is passed on as routed for now. Its ECO's detailed route
+# reroutes the whole partition from the guides, and in route-50b and
+# route-50c it ended with 338 and 336 markers, the second after a DRT-1231
+# stop and a second route. Its routed database is clean.
+if {!$repair_after_detailed_route || $is_partition} {
   file copy -force $build/route.odb $build/eco.odb
   file mtime $build/eco.odb [clock seconds]
   file copy -force $build/eco_before_timing.txt $build/eco_timing.txt
