@@ -35,3 +35,7 @@ reached. The record of each run is beside this page.
    "targets-49", "a8aba5b", "both", "flat timing on stitched parasitics", "-85.3 (flat)", "-2,680", "+3.6 (FF, flat)", "n/a", "n/a", "n/a", "fourth-pass"
    "route-49c", "08fbe1e", "mangalore_lq", "ECO and GDS, whole sign-off run", "+29.6", "0", "+21.4 (SS), +9.7 (FF)", "0", "0", "2,267", "fourth-pass"
    "targets-49c", "08fbe1e", "both", "flat timing and project checks", "-7.5 (flat)", "-25.9", "+3.1 (FF, flat)", "n/a", "n/a", "n/a", "fourth-pass"
+   "route-50", "ca0934f", "lq_bank", "ECO, stopped (RSZ-0074)", "-9.5 (budget edges, before ECO)", "-46.4", "+8.0 (FF, before ECO)", "0", "0", "n/a", "fifth-pass"
+   "route-50b", "7f97ccf", "lq_bank", "ECO detailed route, 338 markers", "-8.2 (budget edges)", "n/a", "n/a", "0", "338", "n/a", "fifth-pass"
+   "route-50c", "3e05279", "lq_bank", "ECO detailed route, 336 markers", "-6.8 (budget edges)", "n/a", "n/a", "0", "336", "n/a", "fifth-pass"
+   "route-50d", "1023e41", "lq_bank", "GDS as routed (ECO off), whole sign-off run", "-3.5", "-4.2", "+4.2", "0", "0", "3,909", "fifth-pass"
