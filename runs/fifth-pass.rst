@@ -173,3 +173,35 @@ inside the partition), so the top needs most of the 450 ps for its 330 ps of
 buffered wire to bank 3. Clocking those registers with the partitions'
 registers would let the probe budget fall and give the partition the
 difference. That is the next change, and it was not tried in this pass.
+
+Top (route-50d, not finished)
+-----------------------------
+
+The top was built on route-50d's partition and its new views, twelve
+threads. At the clock-tree stage each partition clock pin took its own
+buffer (``cts: u_bank3/clk on clkbuf_pin_u_bank3 at (244.6, 87.0) um, fed
+from clknet_leaf_3_clk``), and the split step moved two counter sinks. With
+the 150 ps pin limits the placement repair inserted 1,938 buffers in 562 nets
+and the route stage's repair 776 more in 435 nets.
+
+=====================================  ==============  ==============
+Top, flow's own timing                 route-49c       route-50d
+=====================================  ==============  ==============
+Clock tree, setup SS / hold FF         +33.3 / +10.0   +27.1 / +10.0
+Global route, setup SS / hold FF       n/a             +49.4 / +9.4
+=====================================  ==============  ==============
+
+Its detailed route had 2 to 3 markers left after 21 iterations, where
+route-49c's converged in 5, when this record was written. Its ECO, sign-off,
+flat timing and target scripts had not run, so none of this pass's changes
+to the top is checked beyond global route.
+
+What stays open
+---------------
+
+* The partition's setup, -3.5 ps at SS (route-50d), and the probe budget
+  between the levels that answers it.
+* The partition's ECO route, which did not converge twice.
+* Route-50d's top, from detailed route on, and with it the flat timing and
+  the top's clock slew.
+* One ``make signoff`` from a clean checkout, then the release.
