@@ -692,11 +692,12 @@ These figures rest on models that are not final:
 Open items
 ----------
 
-The partition is signed off: its whole sign-off run in route-49 ended
-``SIGNOFF PASS`` with 28 checks passed. The block as a whole is not signed
-off. The top of route-49c passes 28 of its 29 sign-off checks, with setup at
-+29.6 ps at SS and hold at +9.7 ps at FF and +21.4 ps at SS. These items are
-open:
+The block is not signed off. The partition of route-49 ended ``SIGNOFF
+PASS`` with 28 checks passed, but the latest partition, route-50d, which is
+built for the edges that the top gives its pins, fails setup by 3.5 ps at SS
+on 3 endpoints. The top of route-49c passes 28 of its 29 sign-off checks,
+with setup at +29.6 ps at SS and hold at +9.7 ps at FF and +21.4 ps at SS.
+These items are open:
 
 .. list-table:: Open items
    :header-rows: 1
@@ -710,9 +711,12 @@ open:
    * - Flat timing across the hierarchy
      - Setup -7.5 ps at SS on 9 endpoints (fan-out register to bank 3's search-key clock gates, and bank 3's candidate to the merge). Hold met at +3.1 ps at FF, no pin over the slew limit.
      - targets-49c
+   * - Partition setup at SS
+     - -3.5 ps on 3 endpoints, a probe or load-write line to a search-key clock gate's enable, with the partition's ECO stage off
+     - route-50d
    * - One clean ``make signoff`` with this flow
-     - Not yet run. Route-49c's top was built on route-49's partition in a build folder of its own.
-     - route-49c
+     - Not yet run. Route-50d was resumed in its folder after each fix to the partition's ECO stage, and its top had not finished routing.
+     - route-50d
 
 The figures on this page will be refreshed from the release run, the next
 clean ``make signoff`` with the top's ECO stage on.
