@@ -6,18 +6,18 @@ lq_bank,bench_searches_per_cycle,3
 lq_bank,bench_violation_latency_cycles,8
 lq_bank,bench_workload_end_ns,5846
 lq_bank,bench_workload_start_ns,846
-lq_bank,cell_area_um2,3923.29
+lq_bank,cell_area_um2,3908.81
 lq_bank,core_area_um2,7014.73
 lq_bank,die_area_um2,7390.5
 lq_bank,excepted_endpoints,18
 lq_bank,exceptions,5
-lq_bank,hold_slack_ns,0.009337
+lq_bank,hold_slack_ns,0.004194
 lq_bank,period_ns,1.25
-lq_bank,power_mw,13.2187
-lq_bank,setup_slack_ns,0
+lq_bank,power_mw,13.1264
+lq_bank,setup_slack_ns,-0.003462
 lq_bank,synth_cells,29297
 lq_bank,timed_endpoints,26888
-lq_bank,wire_length_um,225060
+lq_bank,wire_length_um,223458
 mangalore_lq,bench_cycles,5244
 mangalore_lq,bench_dispatched_loads_per_cycle,1.934
 mangalore_lq,bench_mbist_cycles,23201
