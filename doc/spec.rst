@@ -152,7 +152,11 @@ register's clock (83 ps clock to output and 273 ps of buffered wire), while
 the partition's routed run missed the key registers' clock-gate enables by
 13 ps with 500 ps given to the top. The partition's probe, snoop and
 load-write inputs are therefore constrained at 450 ps, and the flat timing
-run checks the path across the boundary.
+run checks the path across the boundary. Route-50d then moved 20 ps of that
+budget to the partition (430 ps): its partition missed the same enables by
+3.5 ps at sign-off, while its top, which clocks the fan-out registers about
+80 ps after the partitions' registers, kept 52.4 ps on its worst probe path
+at global route.
 
 Cycle 7 carries the SRAM read. The kit gives 218 ps from clock to read data,
 at the typical corner only, so it is taken as 240 ps with a 10% derate. That
@@ -538,7 +542,7 @@ Budget                                                    Figure
 ========================================================  ==========
 Period at SS, 0.63 V, 100 C                               1,250 ps, with 30 ps setup uncertainty and a 5% derate
 Placed worst slack, with scan flops and clock gates       no worse than -62 ps (the 5% derate)
-Wire from the fan-out register to the bank's filter test  at most 400 ps, and 450 ps from the register's clock to a bank pin
+Wire from the fan-out register to the bank's filter test  at most 400 ps, and 430 ps from the register's clock to a bank pin
 Transition at a partition's clock pin, SS                 at most 40 ps, from a buffer beside the pin
 Transition at a partition's other input pins, SS          at most 150 ps
 SRAM clock to read data                                   218 ps typical, taken as 240 ps

@@ -55,7 +55,16 @@ if {!$is_partition} {
   source $flow_dir/routing_view.tcl
   show_routing_view
 }
-global_route -start_incremental
+# The partition's ECO swaps thresholds only, so that its wires stay
+# The L, R and SL flavours of a cell share one layout, so a swap needs no
+# route. An incremental global route would take the wires of every touched
+# net away, and the partition's ECO detailed route then rerouted the whole
+# partition from its guides: in route-50b and route-50c it ended with 338 and
+# 336 markers. The top keeps the full repair, whose route converged there.
+set swap_only $is_partition
+if {!$swap_only} {
+  global_route -start_incremental
+}
 if {!$is_partition} {
   restore_abstract
 }
@@ -69,11 +78,7 @@ puts "flow: opened $build/route.odb with $::env(SDC_FILE) and $build/eco_before.
 report_stage_timing eco_before $timing_corners
 
 # Pass a level without repair on as routed
-# The partition is passed on as routed for now. Its ECO's detailed route
-# reroutes the whole partition from the guides, and in route-50b and
-# route-50c it ended with 338 and 336 markers, the second after a DRT-1231
-# stop and a second route. Its routed database is clean.
-if {!$repair_after_detailed_route || $is_partition} {
+if {!$repair_after_detailed_route} {
   file copy -force $build/route.odb $build/eco.odb
   file mtime $build/eco.odb [clock seconds]
   file copy -force $build/eco_before_timing.txt $build/eco_timing.txt
@@ -137,6 +142,9 @@ foreach line [split $slew_report \n] {
 }
 set sized 0
 set done {}
+if {$swap_only && [llength $slow_drivers] > 0} {
+  error "eco: [llength $slow_drivers] drivers need sizing for slew, which a threshold-swap ECO cannot do"
+}
 foreach entry $slow_drivers {
   lassign $entry pin check target
   set inst [get_cells -of_objects $pin]
@@ -187,7 +195,9 @@ foreach entry $slow_drivers {
 puts "eco: $sized drivers sized up for slew on the extracted wires"
 
 # Repair slew
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+if {!$swap_only} {
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+}
 
 # Repair setup by threshold swaps on the failing paths
 # repair_timing rebuilds the parasitics of each net that it touches from the
@@ -237,136 +247,155 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
 }
 
-# Repair hold
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-
-# Legalize new and resized cells around the locked rest
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
-    continue
-  }
-  if {[lindex [dict get $cells_before $name] 0] eq [cell_layout [$inst getMaster]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Find the cells that are new, moved or of another layout
-set changed_cells {}
-set added 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} {
-    dict set changed_cells $name 1
-    incr added
-  } elseif {[dict get $cells_before $name] ne \
-      [list [cell_layout [$inst getMaster]] [$inst getLocation] [$inst getOrient]]} {
-    dict set changed_cells $name 1
-  }
-}
-set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
-puts "eco: $added cells added, $removed removed, [expr {[dict size $changed_cells] - $added}] changed in layout or place"
-
-# Free the wires of every net whose pins changed or moved
-# Nets that the repair changed during the incremental global route have lost
-# their wires already, and are counted apart.
-set freed 0
-set unwired 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  if {[$net getWire] eq "NULL"} {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr unwired
-    }
-    continue
-  }
-  set pins {}
-  set moved 0
-  foreach iterm [$net getITerms] {
-    set cell [[$iterm getInst] getName]
-    lappend pins $cell/[[$iterm getMTerm] getName]
-    if {[dict exists $changed_cells $cell]} {
-      set moved 1
+# Write the swapped database as routed
+# Every change above is a swap between flavours of one layout, so no cell
+# moved and no net changed its pins: the wires stand as routed. Anything else
+# stops the stage.
+if {$swap_only} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne \
+        [list [cell_layout [$inst getMaster]] [$inst getLocation] [$inst getOrient]]} {
+      incr changed
     }
   }
-  set name [$net getName]
-  if {$moved || ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins]} {
-    odb::dbWire_destroy [$net getWire]
-    incr freed
+  if {$changed > 0 || [llength [$block getInsts]] != [dict size $cells_before]} {
+    error "eco: $changed cells changed in layout or place in a threshold-swap ECO"
   }
-}
-puts "eco: wires of $freed nets freed for routing, $unwired nets without wires already"
+  write_db $build/eco.odb
+} else {
+  # Repair hold
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 
-# Route the freed nets globally
-global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
-puts "eco: global route in [expr {[clock seconds] - $started}] s"
-
-# Take the routing view's blockages away
-if {!$is_partition} {
-  remove_routing_view_blockages
-}
-
-# Route in detail
-# An incremental detailed route can stop with DRT-1231, a pin without an
-# access point, on nets that the repair did not touch. Those nets' wires are
-# freed as well and the route is run again. The command goes to tee as a
-# list, because tee substitutes no variables.
-set route_command [list detailed_route -output_drc $build/eco_drc.rpt \
-  -output_maze $build/eco_maze.log -verbose 1]
-for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {tee -variable route_log $route_command} message]
-  if {!$failed} {
-    break
-  }
-  set stuck {}
-  foreach line [split $route_log \n] {
-    if {![string match *DRT-1231* $line]} {
+  # Legalize new and resized cells around the locked rest
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
       continue
     }
-    foreach word [lrange [split $line] 2 end] {
-      set word [string trim $word {.,;:()'"}]
-      set net [$block findNet $word]
-      if {$net eq "NULL" && [string first / $word] > 0} {
-        set iterm [$block findITerm $word]
-        if {$iterm ne "NULL"} {
-          set net [$iterm getNet]
+    if {[lindex [dict get $cells_before $name] 0] eq [cell_layout [$inst getMaster]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Find the cells that are new, moved or of another layout
+  set changed_cells {}
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      dict set changed_cells $name 1
+      incr added
+    } elseif {[dict get $cells_before $name] ne \
+        [list [cell_layout [$inst getMaster]] [$inst getLocation] [$inst getOrient]]} {
+      dict set changed_cells $name 1
+    }
+  }
+  set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
+  puts "eco: $added cells added, $removed removed, [expr {[dict size $changed_cells] - $added}] changed in layout or place"
+
+  # Free the wires of every net whose pins changed or moved
+  # Nets that the repair changed during the incremental global route have lost
+  # their wires already, and are counted apart.
+  set freed 0
+  set unwired 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unwired
+      }
+      continue
+    }
+    set pins {}
+    set moved 0
+    foreach iterm [$net getITerms] {
+      set cell [[$iterm getInst] getName]
+      lappend pins $cell/[[$iterm getMTerm] getName]
+      if {[dict exists $changed_cells $cell]} {
+        set moved 1
+      }
+    }
+    set name [$net getName]
+    if {$moved || ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins]} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  puts "eco: wires of $freed nets freed for routing, $unwired nets without wires already"
+
+  # Route the freed nets globally
+  global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+  puts "eco: global route in [expr {[clock seconds] - $started}] s"
+
+  # Take the routing view's blockages away
+  if {!$is_partition} {
+    remove_routing_view_blockages
+  }
+
+  # Route in detail
+  # An incremental detailed route can stop with DRT-1231, a pin without an
+  # access point, on nets that the repair did not touch. Those nets' wires are
+  # freed as well and the route is run again. The command goes to tee as a
+  # list, because tee substitutes no variables.
+  set route_command [list detailed_route -output_drc $build/eco_drc.rpt \
+    -output_maze $build/eco_maze.log -verbose 1]
+  for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {tee -variable route_log $route_command} message]
+    if {!$failed} {
+      break
+    }
+    set stuck {}
+    foreach line [split $route_log \n] {
+      if {![string match *DRT-1231* $line]} {
+        continue
+      }
+      foreach word [lrange [split $line] 2 end] {
+        set word [string trim $word {.,;:()'"}]
+        set net [$block findNet $word]
+        if {$net eq "NULL" && [string first / $word] > 0} {
+          set iterm [$block findITerm $word]
+          if {$iterm ne "NULL"} {
+            set net [$iterm getNet]
+          }
+        }
+        if {$net ne "NULL"} {
+          dict set stuck [$net getName] $net
         }
       }
-      if {$net ne "NULL"} {
-        dict set stuck [$net getName] $net
+    }
+    if {$attempt >= 3 || [dict size $stuck] == 0} {
+      write_db $build/eco_failed.odb
+      error "eco: detailed route stopped ($message), see $build/eco_failed.odb"
+    }
+    dict for {name net} $stuck {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
       }
     }
+    puts "eco: DRT-1231 on [dict size $stuck] nets ([join [dict keys $stuck] {, }]), wires freed, routing again"
   }
-  if {$attempt >= 3 || [dict size $stuck] == 0} {
+  unset route_log
+  set channel [open $build/eco_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  puts "eco: detailed route in [expr {[clock seconds] - $started}] s, $markers violations left"
+  if {$markers > 0} {
     write_db $build/eco_failed.odb
-    error "eco: detailed route stopped ($message), see $build/eco_failed.odb"
+    error "eco: $markers violations left, see $build/eco_drc.rpt"
   }
-  dict for {name net} $stuck {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: DRT-1231 on [dict size $stuck] nets ([join [dict keys $stuck] {, }]), wires freed, routing again"
+  write_db $build/eco.odb
 }
-unset route_log
-set channel [open $build/eco_drc.rpt]
-set markers [regexp -all -line {^\s*violation type} [read $channel]]
-close $channel
-puts "eco: detailed route in [expr {[clock seconds] - $started}] s, $markers violations left"
-if {$markers > 0} {
-  write_db $build/eco_failed.odb
-  error "eco: $markers violations left, see $build/eco_drc.rpt"
-}
-write_db $build/eco.odb
 puts "eco: wrote $build/eco.odb in [expr {[clock seconds] - $started}] s"
 
 # Time the repaired database on its own extraction

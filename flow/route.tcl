@@ -25,6 +25,64 @@ if {$is_partition} {
     $corridor_layer [expr {double($corridor_bottom) / $dbu}]]
 }
 
+# Keep M7 vias off the partitions' side edges
+# The partition's abstract blocks M6 outside its corridor, while M7 above it
+# is free for the top. On route-50d the router put an M7 wire on the first
+# track inside bank 0's east edge and dropped to M6 there, and the M6 end of
+# that via overlapped the partition's obstruction: one short on net6734 at
+# (97.85, 175.04) that three routes in a row kept (2 to 3 markers after 28
+# and more iterations each). A thin M7 blockage along each side edge beside
+# the partition's M6 obstruction keeps such vias out. The north and south
+# edges get none, since the vertical M7 wires cross them.
+if {!$is_partition} {
+  set m7 [$tech findLayer M7]
+  set inside [expr {round(0.2 * $dbu)}]
+  set outside [expr {round(0.05 * $dbu)}]
+  set edge_strips 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ne $partition} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    foreach obstruction [$master getObstructions] {
+      if {[[$obstruction getTechLayer] getName] ne "M6"} {
+        continue
+      }
+      set bx0 [$obstruction xMin]
+      set by0 [$obstruction yMin]
+      set bx1 [$obstruction xMax]
+      set by1 [$obstruction yMax]
+      switch $orient {
+        R0 { set tx0 [expr {$x0 + $bx0}]; set tx1 [expr {$x0 + $bx1}]; set ty0 [expr {$y0 + $by0}]; set ty1 [expr {$y0 + $by1}] }
+        MX { set tx0 [expr {$x0 + $bx0}]; set tx1 [expr {$x0 + $bx1}]; set ty0 [expr {$y1 - $by1}]; set ty1 [expr {$y1 - $by0}] }
+        MY { set tx0 [expr {$x1 - $bx1}]; set tx1 [expr {$x1 - $bx0}]; set ty0 [expr {$y0 + $by0}]; set ty1 [expr {$y0 + $by1}] }
+        R180 { set tx0 [expr {$x1 - $bx1}]; set tx1 [expr {$x1 - $bx0}]; set ty0 [expr {$y1 - $by1}]; set ty1 [expr {$y1 - $by0}] }
+        default { error "route: $partition copy [$inst getName] in orientation $orient" }
+      }
+      if {$tx0 == $x0} {
+        odb::dbObstruction_create $block $m7 [expr {$x0 - $outside}] $ty0 [expr {$x0 + $inside}] $ty1
+        incr edge_strips
+      }
+      if {$tx1 == $x1} {
+        odb::dbObstruction_create $block $m7 [expr {$x1 - $inside}] $ty0 [expr {$x1 + $outside}] $ty1
+        incr edge_strips
+      }
+    }
+  }
+  if {$edge_strips == 0} {
+    error "route: no M6 obstruction at a side edge of any $partition copy"
+  }
+  puts "route: $edge_strips M7 strips along the partitions' side edges"
+}
+
 # Show the global router the partition's routing view
 if {!$is_partition} {
   source [file dirname [info script]]/routing_view.tcl

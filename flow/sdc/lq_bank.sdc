@@ -84,6 +84,11 @@ set clk_outside [at_mean_arrival clk]
 # test, so it has the same budget. Load-pipe writes come from the top's route register in
 # the same way and also feed the filter test's bypass in that cycle, so they get the probes'
 # budget too.
+# Route-50d moved 20 ps of the probes' budget from the top to the partition (450 to 430 ps).
+# Its partition missed the key clock gates' enables by 3.5 ps at sign-off (pr1_line[8]),
+# while its top, which clocks the fan-out registers about 80 ps after the partitions'
+# registers (561 ps against 273 ps at bank 3's clock pin and about 210 ps inside), kept
+# 52.4 ps on its worst probe path to a bank pin at global route.
 # Every output leaves a register at most 300 ps after the clock, which leaves the top 950 ps
 # for the wire and the four-way merge or the event count. An input that only loads the
 # bank's input register arrives by 750 ps, which covers 300 + 400 ps from a register in
@@ -94,7 +99,7 @@ set register_inputs [get_ports -filter "direction == input" $register_inputs]
 set register_outputs [get_ports {cand_* filter_skip* bist_diag_out}]
 
 # Probes and snoops
-set_input_delay {*}$clk_outside -max 450 $probe_inputs
+set_input_delay {*}$clk_outside -max 430 $probe_inputs
 set_input_delay {*}$clk_outside -min 0 $probe_inputs
 
 # Dispatch, retire, load writes and the BIST bus
