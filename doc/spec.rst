@@ -156,7 +156,11 @@ run checks the path across the boundary. Route-50d then moved 20 ps of that
 budget to the partition (430 ps): its partition missed the same enables by
 3.5 ps at sign-off, while its top, which clocks the fan-out registers about
 80 ps after the partitions' registers, kept 52.4 ps on its worst probe path
-at global route.
+at global route. The same inputs' earliest arrival is 30 ps after the mean
+clock: at 0 ps the partition's hold repair buffered the shared input nets
+ahead of the key clock gates' enables, while route-50d's top brought the
+earliest of them to a bank pin 46 ps after that bank's mean register clock at
+FF.
 
 Cycle 7 carries the SRAM read. The kit gives 218 ps from clock to read data,
 at the typical corner only, so it is taken as 240 ps with a 10% derate. That

@@ -100,7 +100,16 @@ set register_outputs [get_ports {cand_* filter_skip* bist_diag_out}]
 
 # Probes and snoops
 set_input_delay {*}$clk_outside -max 430 $probe_inputs
-set_input_delay {*}$clk_outside -min 0 $probe_inputs
+# The earliest of these inputs arrives 30 ps after the mean clock arrival. At 0 ps the
+# hold repair put buffers on the input nets ahead of the fan-out to the key registers
+# (hold5133, a BUFx2 of 69 ps at the 150 ps edge, on pr1_line[14] before its path to the
+# key clock gates' enables), which cost the setup paths that share the net. Route-50d's
+# top at global route, FF, brought the earliest probe, snoop or load-write bit to a bank
+# pin 349.1 ps after the clock source (u_bank2/pr1_from[2]), 46 ps after that bank's mean
+# register clock (its pin at 182.0 ps, and 121.1 ps inside at the partition's clock tree
+# stage); the other banks had 57, 58 and 63 ps. The top's sign-off checks the hold arcs of
+# the views at these pins, and the flat timing run checks the paths whole.
+set_input_delay {*}$clk_outside -min 30 $probe_inputs
 
 # Dispatch, retire, load writes and the BIST bus
 set_input_delay {*}$clk_outside -max 750 $register_inputs
