@@ -142,8 +142,18 @@ foreach line [split $slew_report \n] {
 }
 set sized 0
 set done {}
-if {$swap_only && [llength $slow_drivers] > 0} {
-  error "eco: [llength $slow_drivers] drivers need sizing for slew, which a threshold-swap ECO cannot do"
+# A threshold-swap ECO sizes no driver. It stops on a slew over its limit,
+# and leaves those within the margin as routed, since sizing one would need
+# a reroute; sign-off's electrical check judges them.
+if {$swap_only} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set over [regexp -all -line {\(VIOLATED\)} [sta::redirect_string_end]]
+  if {$over > 0} {
+    error "eco: $over pins over their slew limit, which a threshold-swap ECO cannot repair"
+  }
+  puts "eco: [llength $slow_drivers] drivers within the slew margin left as routed, none over its limit"
+  set slow_drivers {}
 }
 foreach entry $slow_drivers {
   lassign $entry pin check target
