@@ -14,9 +14,11 @@ gds = "$bank_build/final.gds"
 
 # Port budgets of the partition, derived in its constraints
 # Probes and snoops come straight from the top's fan-out register, 356 ps away at bank 3.
+# Since route-50d they arrive by 430 ps and no earlier than 30 ps after the mean clock
+# (the partition's constraints give the measurements).
 [[timing.port]]
 name = ["pr0_*", "pr1_*", "sn_*", "filter_enable", "lw0_*", "lw1_*", "lw2_*"]
-input_ns = [0.0, 0.45]
+input_ns = [0.03, 0.43]
 
 # Inputs that load the bank's input register
 [[timing.port]]
