@@ -105,6 +105,16 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [lsort $pins]
 }
 
+# Repair slew
+# This comes before the sizing below: in OpenROAD 26Q2 a replace_cell before
+# the session's first repair_design leaves the estimator inconsistent, and
+# repair_design then stops with EST-0104 (route-51's top, after 9 drivers
+# were sized; a probe on its routed database gave the same with one swap, and
+# none once repair_design had run first).
+if {!$swap_only} {
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+}
+
 # Size up drivers whose slew on the extracted wires is near the limit
 # repair_design judges each net on its own wire estimate. The top's nets from
 # the west strip to the partitions detour round them, so their extracted load
@@ -204,10 +214,6 @@ foreach entry $slow_drivers {
 }
 puts "eco: $sized drivers sized up for slew on the extracted wires"
 
-# Repair slew
-if {!$swap_only} {
-  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-}
 
 # Repair setup by threshold swaps on the failing paths
 # repair_timing rebuilds the parasitics of each net that it touches from the
