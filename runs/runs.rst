@@ -39,3 +39,7 @@ reached. The record of each run is beside this page.
    "route-50b", "7f97ccf", "lq_bank", "ECO detailed route, 338 markers", "-8.2 (budget edges)", "n/a", "n/a", "0", "338", "n/a", "fifth-pass"
    "route-50c", "3e05279", "lq_bank", "ECO detailed route, 336 markers", "-6.8 (budget edges)", "n/a", "n/a", "0", "336", "n/a", "fifth-pass"
    "route-50d", "1023e41", "lq_bank", "GDS as routed (ECO off), whole sign-off run", "-3.5", "-4.2", "+4.2", "0", "0", "3,909", "fifth-pass"
+   "route-50d", "1023e41", "mangalore_lq", "detailed route, stopped with 3 markers", "+49.4 (GRT)", "0", "+9.4 (FF, GRT)", "0", "3", "n/a", "sixth-pass"
+   "route-51", "1447613, resumed at 9cf424c", "lq_bank", "ECO (threshold swaps) and GDS, whole sign-off run (PASS)", "+13.1", "0", "+4.0 (FF), +7.0 (SS)", "0", "0", "3,872", "sixth-pass"
+   "route-51", "1447613, resumed at 9cf424c", "mangalore_lq", "ECO and GDS, whole sign-off run", "-6.8", "-9.7", "+8.3 (FF), +20.5 (SS)", "0", "0", "2,337", "sixth-pass"
+   "targets-51", "9cf424c", "both", "flat timing and project checks", "-6.8 (flat)", "-9.7", "+6.6 (FF, flat)", "n/a", "n/a", "n/a", "sixth-pass"

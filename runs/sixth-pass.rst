@@ -105,3 +105,78 @@ extraction of the written database gave the same -6.8 ps, and hold stayed at
 +8.0 ps at FF. The stage then stopped on the setup miss, as it should: swaps
 alone recover a few picoseconds, which is why the budgets above were changed
 first.
+
+Run route-51
+------------
+
+``make signoff`` (``tests/signoff.sh``) in a clean clone of 1447613 with
+``THREADS=12``, ``SIGNOFF_BANK_JOBS=3`` and ``SIGNOFF_JOBS=8``. Two earlier
+starts were stopped by hand: one at 4548cfc after its partition's
+global route (+0.8 ps at SS with the 430 ps budget alone, the hold buffer
+above on the worst path), and one at da97ba9 whose partition ECO stopped on
+17 drivers within the slew margin, none over the limit (fixed in 1447613).
+
+In 1447613's run the partition was routed (route 1,825 s, no marker), its ECO
+passed, and its sign-off failed only its sdc check: ``signoff/lq_bank.toml``
+still asked for the 0 to 450 ps budget on the probe inputs. The top's ECO
+then stopped in ``repair_design`` with ``EST-0104`` (inconsistent parasitics
+state) after sizing 9 drivers on their extracted wires. A probe on the routed
+top gave the same error after a single ``replace_cell`` before the session's
+first ``repair_design``, and none with ``repair_design`` first; 9cf424c moves
+the slew repair ahead of the sizing, and aee804e sets the partition's port
+budget in its configuration to its constraints (0.03 to 0.43 ns). The folder
+was brought to 9cf424c and ``make signoff`` was started again in it. The
+partition's ECO ran again and wrote the same database (same checksum), so no
+later partition stage ran again; the top ran from its ECO on.
+
+Partition (``SIGNOFF PASS lq_bank``, 27 passed)
+  ECO: setup at SS in the flow's view +5.6 to +13.0 ps, 45 cells to SL in
+  three passes, hold +7.7 ps at FF, no reroute. Sign-off: setup +13.1 ps at
+  SS, hold +4.0 ps at FF and +7.0 ps at SS, drop VDD 0.235% and VSS 0.230%,
+  port registers 13.2 ps from the mean, clock slew 33.3 ps, cell area
+  3,872 um2, outline 7,390 um2, DRC and LVS clean.
+
+Top (``SIGNOFF FAIL mangalore_lq``, 26 passed; failed: slack, clocks)
+  Clock tree: setup +0.2 ps at SS, hold -28.8 ps at FF after its repair (the
+  hold repair stopped at 632 buffers with ``RSZ-0064`` once setup could not
+  be met); global route -9.2 ps setup, +9.5 ps hold; detailed route 1,229 s
+  with no marker (eight M7 strips). ECO: 3 drivers sized for slew at
+  partition inputs, 179 hold buffers, 185 nets rerouted with no marker in
+  1,053 s; setup -6.8 ps at SS (the swap pass found no L or R cell on the
+  path), hold +9.5 ps at FF. Sign-off: setup -6.8 ps at SS on 2 endpoints
+  in func, capture and mbist; port skew 75.1 ps at SS against 62.5 ps;
+  everything else passes, among it hold (+8.3 ps at FF), slew, clock slew at
+  TT (42.4 ps), drop (VDD 1.106%, VSS 1.044%), DRC, LVS and the benches.
+
+Project checks (``make scan-shift``, ``make xcheck``, ``make targets``)
+  Scan shift passes at both levels on the final netlists, the four-state
+  check passes, and every target passes but flat timing: setup -6.8 ps at
+  SS on the same two endpoints as the top's sign-off, hold +6.6 ps at FF.
+  Drop at 1.25 times the workload VDD 1.677%, SLVT 11.3% partition, 5.8% top,
+  10.6% chip, scan lengths within 0.00% and 0.37%.
+
+The top's setup class
+---------------------
+
+Sign-off's path (``eco_setup_slow.rpt`` and a session on the ECO database)::
+
+    516.7   u_regs.step[36]$_SDFF_PN0_/CLK  (register tree, 6 buffers below
+            nine delay buffers)
+    ...     32-bit increment, all SL cells
+    1250.0 + 398.1  u_regs.g_counter[9].count[28]/CLK:
+            clkbuf_0_clk -> clkbuf_1_0__f_clk -> delaybuf_8..14 ->
+            clkbuf_split_0 -> u_regs.g_counter[9].u_gate.u_icg ->
+            three buffers of the gated tree
+    -6.8    slack
+
+The tree builder reports ``Clock net "clk" for macros has 16 sinks``: the four
+partition clock pins and the twelve counters' clock gates. It balances the
+register tree after nine delay buffers against that macro tree, so each gate
+is clocked with the partition pins and its gated registers about 120 ps
+before the register tree's. The counter increments are the top's longest
+register paths, and they lose that skew. The fix is a clock-tree step that
+feeds each gate from the register tree at the depth that puts its gated
+registers at the register tree's time; it was not written in this pass.
+
+The port-register skew class (33 of 663 port registers over 62.5 ps, worst
+``sp_port_mask[14]`` 75.1 ps late at SS) has not been traced to its leaf.
