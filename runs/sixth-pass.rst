@@ -180,3 +180,16 @@ registers at the register tree's time; it was not written in this pass.
 
 The port-register skew class (33 of 663 port registers over 62.5 ps, worst
 ``sp_port_mask[14]`` 75.1 ps late at SS) has not been traced to its leaf.
+
+Verdicts after the run
+----------------------
+
+In route-51's folder, on its databases, with 9cf424c's configuration and
+b41a898's ``signoff/pending``:
+
+* ``signoff run signoff/lq_bank.toml --release -j 4`` (own output folder):
+  ``SIGNOFF PASS lq_bank: 28 passed``.
+* ``signoff run signoff/mangalore_lq.toml -j 8`` (own output folder), with
+  the two top rows pending: ``SIGNOFF OPEN mangalore_lq (not signed off): 27
+  passed; open: slack, clocks``. The top's release bar was not run, since
+  nothing may be open for it.
