@@ -692,12 +692,12 @@ These figures rest on models that are not final:
 Open items
 ----------
 
-The block is not signed off. The partition of route-49 ended ``SIGNOFF
-PASS`` with 28 checks passed, but the latest partition, route-50d, which is
-built for the edges that the top gives its pins, fails setup by 3.5 ps at SS
-on 3 endpoints. The top of route-49c passes 28 of its 29 sign-off checks,
-with setup at +29.6 ps at SS and hold at +9.7 ps at FF and +21.4 ps at SS.
-These items are open:
+The block is not signed off. In route-51 the partition ends ``SIGNOFF
+PASS lq_bank`` (27 checks, and 28 under the release bar) with setup +13.1 ps
+at SS and hold +4.0 ps at FF, built for the edges that the top gives its
+pins (probe, snoop and load-write inputs from 30 to 430 ps after the mean
+clock). The top passes 26 of its sign-off checks and fails two. These items
+are open:
 
 .. list-table:: Open items
    :header-rows: 1
@@ -705,18 +705,15 @@ These items are open:
    * - Item
      - Figure
      - Run
-   * - Clock slew at TT at the top
-     - 6 clock pins of one register-port event counter over 60 ps, worst ``u_regs.g_counter[9].count[14]`` at 64.5 ps
-     - route-49c
-   * - Flat timing across the hierarchy
-     - Setup -7.5 ps at SS on 9 endpoints (fan-out register to bank 3's search-key clock gates, and bank 3's candidate to the merge). Hold met at +3.1 ps at FF, no pin over the slew limit.
-     - targets-49c
-   * - Partition setup at SS
-     - -3.5 ps on 3 endpoints, a probe or load-write line to a search-key clock gate's enable, with the partition's ECO stage off
-     - route-50d
+   * - Top setup at SS
+     - -6.8 ps on 2 endpoints, ``u_regs.step[36]`` to ``u_regs.g_counter[9].count[28]``: the counters' clock gates are clocked with the partition pins, about 120 ps ahead of the register tree at their registers. Flat timing gives the same path and figure; its hold is +6.6 ps at FF.
+     - route-51
+   * - Top port-register skew
+     - 75.1 ps at SS against 62.5 ps, 33 of 663 port registers, worst ``sp_port_mask[14]``
+     - route-51
    * - One clean ``make signoff`` with this flow
-     - Not yet run. Route-50d was resumed in its folder after each fix to the partition's ECO stage, and its top had not finished routing.
-     - route-50d
+     - Route-51 was resumed once in its folder, at 9cf424c.
+     - route-51
 
 The figures on this page will be refreshed from the release run, the next
 clean ``make signoff`` with the top's ECO stage on.
