@@ -293,6 +293,132 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
 }
 
+# Mean clock arrival at the registers behind a clock gate
+proc gated_arrival {gate} {
+  set sum 0.0
+  set count 0
+  foreach net [tree_nets [[$gate findITerm GCLK] getNet]] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set sum [expr {$sum + [get_property [get_pins [$iterm getName]] arrival_max_rise]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [expr {$sum / $count}]
+}
+
+# Feed each clock gate from the register tree at the registers' time
+# The tree builder puts clock gates on the macro tree. At the top that tree
+# carries the partitions' clock pins, whose own trees add about 200 ps, and
+# its leaves ran up to 230 ps ahead of the register tree. In route-51 the
+# gate of event counter 9 sat on such a leaf, so its registers were clocked
+# 118 ps before the event registers that feed them, and the counter's
+# increment missed setup by 6.8 ps. Each such gate is fed from a new buffer,
+# whose input joins the register tree where the arrival brings the gated
+# registers nearest the registers' mean. In the partition the macro tree
+# holds only clock gates, and the tree builder balances it with the
+# registers (34.7 ps skew over all 3,246 registers in route-51).
+if {!$is_partition} {
+  set gate_buffer_delay 50
+  set gate_buffer_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] - - clock_means
+  set register_mean [expr {[dict get $clock_means slow] * 1e12}]
+  set register_nets [tree_nets [$block findNet clk_regs]]
+  set gate_count 0
+  set moved_gates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential]} {
+      continue
+    }
+    set gate_input [$inst findITerm CLK]
+    set gate_output [$inst findITerm GCLK]
+    if {$gate_input eq "NULL" || $gate_output eq "NULL" || [$gate_output getNet] eq "NULL"} {
+      continue
+    }
+    set old_net [$gate_input getNet]
+    if {$old_net eq "NULL" || [lsearch -exact $register_nets $old_net] >= 0} {
+      continue
+    }
+
+    set gated_mean [gated_arrival $inst]
+    if {$gated_mean eq ""} {
+      continue
+    }
+    set gate_arrival [get_property [get_pins [$gate_input getName]] arrival_max_rise]
+
+    # Pick the register tree pin nearest in time and place
+    # Each micron of stub is weighed as half a picosecond. The new buffer
+    # and its wire to the gate took 52 ps at SS in the first trial.
+    set wanted [expr {$gate_arrival + $register_mean - $gated_mean - $gate_buffer_delay}]
+    lassign [$inst getLocation] gate_x gate_y
+    set best ""
+    set best_cost 0
+    foreach net $register_nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {double(abs($x - $gate_x) + abs($y - $gate_y)) / $dbu}]
+        set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
+        set cost [expr {abs($arrival - $wanted) + 0.5 * $distance}]
+        if {$best eq "" || $cost < $best_cost} {
+          set best [list $net $x $y $arrival $distance]
+          set best_cost $cost
+        }
+      }
+    }
+    lassign $best feed feed_x feed_y feed_arrival feed_distance
+
+    # Move the gate to a new buffer between it and that pin
+    set buffer [odb::dbInst_create $block $gate_buffer_master clkbuf_gate_$gate_count]
+    set gate_net [odb::dbNet_create $block clknet_gate_$gate_count]
+    $gate_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $gate_net
+    $gate_input disconnect
+    $gate_input connect $gate_net
+    $buffer setLocation [expr {($feed_x + $gate_x) / 2}] [expr {($feed_y + $gate_y) / 2}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s registers at %.1f ps against %.1f ps, gate moved from %s (%.1f ps) to %s on %s (%.1f ps, %.1f um away)" \
+      [$inst getName] $gated_mean $register_mean [$old_net getName] $gate_arrival [$buffer getName] \
+      [$feed getName] $feed_arrival $feed_distance]
+    incr gate_count
+    lappend moved_gates $inst
+
+    # Remove the buffers left driving nothing
+    set net $old_net
+    while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set driver_inst [$driver getInst]
+      set input_net [[$driver_inst findITerm A] getNet]
+      odb::dbInst_destroy $driver_inst
+      odb::dbNet_destroy $net
+      if {$input_net eq "NULL"} {
+        break
+      }
+      set net $input_net
+    }
+  }
+
+  # Report the gated registers' arrival after the moves
+  estimate_parasitics -placement
+  foreach inst $moved_gates {
+    puts [format "cts: %s registers now at %.1f ps" [$inst getName] [gated_arrival $inst]]
+  }
+}
+
 # Drive each SRAM clock pin from a buffer beside the nearest register leaf
 # The buffer takes its input from the leaf buffer's own input, so the SRAM is
 # clocked at the leaf registers' time. A 25 fF SRAM clock pin on the leaf net
