@@ -73,6 +73,24 @@ proc clocks_registers {net} {
   return 0
 }
 
+# Remove the buffers that a net's last sink left driving nothing
+proc remove_idle_buffers {net} {
+  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return
+    }
+    set driver_inst [$driver getInst]
+    set input_net [[$driver_inst findITerm A] getNet]
+    odb::dbInst_destroy $driver_inst
+    odb::dbNet_destroy $net
+    if {$input_net eq "NULL"} {
+      return
+    }
+    set net $input_net
+  }
+}
+
 # Clock the registers north of a partition across it
 # The tree reached the strip between bank 0 and the north edge only around
 # the partition's west side, so those registers were clocked up to 108 ps
@@ -149,6 +167,88 @@ if {!$is_partition} {
         [llength $leaves] [$inst getName] $driver_name [$buffer getName] \
         [expr {double($sum_x) / [llength $leaves] / $dbu}] [expr {double($sum_y) / [llength $leaves] / $dbu}]]
       incr strip_count
+    }
+  }
+}
+
+# Feed far leaf buffers from a new buffer among them
+# The tree's last level joins each branch to its leaf buffers by one net.
+# Around bank 0 that net ran from a repeater at the north strip's east end
+# along the strip and down the west strip, 142 um to the farthest leaf, and
+# the store-probe port registers there were clocked 75 ps after the
+# registers' mean in route-51, where port registers may be 62.5 ps off.
+# Leaf buffers more than 1.5 cluster diameters from their driver are
+# grouped, each group within one diameter, and each group is fed from a new
+# buffer at its centre. The new buffer shares the input of the branch buffer
+# above the driver, since the repeaters between them carry the detour.
+if {!$is_partition} {
+  set far_limit [expr {1.5 * $clock_cluster_diameter * $dbu}]
+  set far_leaves {}
+  foreach net [tree_nets [$block findNet clk_regs]] {
+    set leaf [$net getFirstOutput]
+    if {$leaf eq "NULL" || ![clocks_registers $net]} {
+      continue
+    }
+    set leaf [$leaf getInst]
+    set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver [$driver getInst]
+    lassign [$leaf getLocation] x y
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_limit} {
+      continue
+    }
+    set branch $driver
+    while {[string match wire* [$branch getName]] || [string match max_length* [$branch getName]]} {
+      set branch [[[[$branch findITerm A] getNet] getFirstOutput] getInst]
+    }
+    dict lappend far_leaves [[[$branch findITerm A] getNet] getName] [list $leaf $x $y $driver]
+  }
+  set far_count 0
+  dict for {feed_name entries} $far_leaves {
+    set feed [$block findNet $feed_name]
+    while {[llength $entries] > 0} {
+      lassign [lindex $entries 0] - seed_x seed_y
+      set group {}
+      set rest {}
+      foreach entry $entries {
+        lassign $entry leaf x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $clock_cluster_diameter * $dbu} {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set entries $rest
+      set sum_x 0
+      set sum_y 0
+      foreach entry $group {
+        incr sum_x [lindex $entry 1]
+        incr sum_y [lindex $entry 2]
+      }
+      set buffer [odb::dbInst_create $block $strip_buffer_master clkbuf_far_$far_count]
+      set far_net [odb::dbNet_create $block clknet_far_$far_count]
+      $far_net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $far_net
+      set old_drivers {}
+      foreach entry $group {
+        set input [[lindex $entry 0] findITerm A]
+        $input disconnect
+        $input connect $far_net
+        lappend old_drivers [lindex $entry 3]
+      }
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      puts [format "cts: %d far leaf buffers moved to %s at (%.1f, %.1f) um, fed from %s" [llength $group] \
+        [$buffer getName] [expr {double($sum_x) / [llength $group] / $dbu}] \
+        [expr {double($sum_y) / [llength $group] / $dbu}] $feed_name]
+      foreach driver [lsort -unique $old_drivers] {
+        remove_idle_buffers [[$driver findITerm Y] getNet]
+      }
+      incr far_count
     }
   }
 }
@@ -325,13 +425,15 @@ proc gated_arrival {gate} {
 # registers (34.7 ps skew over all 3,246 registers in route-51).
 if {!$is_partition} {
   set gate_buffer_delay 50
-  set gate_buffer_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+  set gate_lag 30
+  set gate_buffer_master [[ord::get_db] findMaster [lindex $clock_buffers 1]]
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   lassign [::clock_arrival::measure clk] - - clock_means
   set register_mean [expr {[dict get $clock_means slow] * 1e12}]
   set register_nets [tree_nets [$block findNet clk_regs]]
   set gate_count 0
+  set gate_feeds {}
   set moved_gates {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -356,8 +458,13 @@ if {!$is_partition} {
 
     # Pick the register tree pin nearest in time and place
     # Each micron of stub is weighed as half a picosecond. The new buffer
-    # and its wire to the gate took 52 ps at SS in the first trial.
-    set wanted [expr {$gate_arrival + $register_mean - $gated_mean - $gate_buffer_delay}]
+    # and its wire to the gate took 52 ps at SS in the first trial. The
+    # counters capture from the main tree's registers and launch only into
+    # themselves and the register port's clock crossing, so the gated
+    # registers are aimed gate_lag after the mean: a late counter costs hold
+    # buffers, an early one setup. The placement estimate put counter 9's
+    # long gated tree 47 ps slower than route-51's extraction did.
+    set wanted [expr {$gate_arrival + $register_mean + $gate_lag - $gated_mean - $gate_buffer_delay}]
     lassign [$inst getLocation] gate_x gate_y
     set best ""
     set best_cost 0
@@ -377,38 +484,53 @@ if {!$is_partition} {
       }
     }
     lassign $best feed feed_x feed_y feed_arrival feed_distance
+    dict lappend gate_feeds [$feed getName] [list $inst $gate_x $gate_y $feed_x $feed_y]
+    puts [format "cts: %s registers at %.1f ps against %.1f ps, gate on %s at %.1f ps to join %s at %.1f ps, %.1f um away" \
+      [$inst getName] $gated_mean $register_mean [$old_net getName] $gate_arrival [$feed getName] \
+      $feed_arrival $feed_distance]
+  }
 
-    # Move the gate to a new buffer between it and that pin
-    set buffer [odb::dbInst_create $block $gate_buffer_master clkbuf_gate_$gate_count]
-    set gate_net [odb::dbNet_create $block clknet_gate_$gate_count]
-    $gate_net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $gate_net
-    $gate_input disconnect
-    $gate_input connect $gate_net
-    $buffer setLocation [expr {($feed_x + $gate_x) / 2}] [expr {($feed_y + $gate_y) / 2}]
-    $buffer setPlacementStatus PLACED
-    puts [format "cts: %s registers at %.1f ps against %.1f ps, gate moved from %s (%.1f ps) to %s on %s (%.1f ps, %.1f um away)" \
-      [$inst getName] $gated_mean $register_mean [$old_net getName] $gate_arrival [$buffer getName] \
-      [$feed getName] $feed_arrival $feed_distance]
-    incr gate_count
-    lappend moved_gates $inst
-
-    # Remove the buffers left driving nothing
-    set net $old_net
-    while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        break
+  # Give the gates that join one net within a cluster diameter one buffer
+  dict for {feed_name entries} $gate_feeds {
+    set feed [$block findNet $feed_name]
+    while {[llength $entries] > 0} {
+      lassign [lindex $entries 0] - seed_x seed_y
+      set group {}
+      set rest {}
+      foreach entry $entries {
+        lassign $entry inst x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $clock_cluster_diameter * $dbu} {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
       }
-      set driver_inst [$driver getInst]
-      set input_net [[$driver_inst findITerm A] getNet]
-      odb::dbInst_destroy $driver_inst
-      odb::dbNet_destroy $net
-      if {$input_net eq "NULL"} {
-        break
+      set entries $rest
+      set sum_x 0
+      set sum_y 0
+      foreach entry $group {
+        lassign $entry - x y feed_x feed_y
+        incr sum_x [expr {$x + $feed_x}]
+        incr sum_y [expr {$y + $feed_y}]
       }
-      set net $input_net
+      set buffer [odb::dbInst_create $block $gate_buffer_master clkbuf_gate_$gate_count]
+      set gate_net [odb::dbNet_create $block clknet_gate_$gate_count]
+      $gate_net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $gate_net
+      foreach entry $group {
+        set inst [lindex $entry 0]
+        set gate_input [$inst findITerm CLK]
+        set old_net [$gate_input getNet]
+        $gate_input disconnect
+        $gate_input connect $gate_net
+        remove_idle_buffers $old_net
+        lappend moved_gates $inst
+      }
+      $buffer setLocation [expr {$sum_x / (2 * [llength $group])}] [expr {$sum_y / (2 * [llength $group])}]
+      $buffer setPlacementStatus PLACED
+      puts "cts: [llength $group] clock gates on [$buffer getName], fed from $feed_name"
+      incr gate_count
     }
   }
 
