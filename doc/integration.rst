@@ -686,8 +686,6 @@ These figures rest on models that are not final:
   the checkerboard among them, are defined on a logical map of an abstract
   macro, and a real memory needs its vendor's address and bit scramble in the
   controller.
-* Flat timing across the hierarchy reads the 813 nets across partition pins
-  with the top's parasitics only.
 
 Open items
 ----------

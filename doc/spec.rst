@@ -270,6 +270,15 @@ in the central channel. Reached round the partition, as the tree builder
 first did, they were clocked up to 108 ps after the mean, and the port
 registers among them broke the port budgets' 62.5 ps.
 
+The tree builder hangs clock gates on the tree that it times for the
+partitions' clock pins, whose own trees add about 200 ps, so every clock gate
+of the top is fed from the register tree instead, at the point that puts its
+registers about 30 ps after the mean. A late counter costs hold buffers, and
+an early one costs setup from the event registers. Leaf buffers that the
+tree's last level left more than 60 um from their driver, along the strips
+west and north of bank 0 and in the channel north of bank 3, are fed from a
+buffer among them.
+
 Apart from the resets, two groups of signals cross between clocks, and each
 crosses through ``lq_sync`` (two flops per bit) on its control alone. The
 register port uses a four-phase request/acknowledge handshake. The requester holds ``reg_we``,

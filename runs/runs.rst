@@ -43,3 +43,9 @@ reached. The record of each run is beside this page.
    "route-51", "1447613, resumed at 9cf424c", "lq_bank", "ECO (threshold swaps) and GDS, whole sign-off run (PASS)", "+13.1", "0", "+4.0 (FF), +7.0 (SS)", "0", "0", "3,872", "sixth-pass"
    "route-51", "1447613, resumed at 9cf424c", "mangalore_lq", "ECO and GDS, whole sign-off run", "-6.8", "-9.7", "+8.3 (FF), +20.5 (SS)", "0", "0", "2,337", "sixth-pass"
    "targets-51", "9cf424c", "both", "flat timing and project checks", "-6.8 (flat)", "-9.7", "+6.6 (FF, flat)", "n/a", "n/a", "n/a", "sixth-pass"
+   "cts-52a", "68fae1f", "mangalore_lq", "clock tree, trial on route-51's placement", "+16.9 (CTS)", "0", "+10.0 (FF, CTS)", "n/a", "n/a", "n/a", "seventh-pass"
+   "grt-52b", "68fae1f and the far-leaf step, not committed", "mangalore_lq", "global route, trial on route-51's placement", "-32.1 (GRT)", "-67.6", "-7.7 (FF, GRT)", "0", "n/a", "n/a", "seventh-pass"
+   "grt-52c", "15f5ee5", "mangalore_lq", "global route, trial on route-51's placement", "+19.4 (GRT)", "0", "+7.0 (FF, GRT)", "0", "n/a", "n/a", "seventh-pass"
+   "route-52", "15f5ee5", "lq_bank", "ECO and GDS, whole sign-off run (PASS)", "+13.1", "0", "+4.0 (FF), +7.0 (SS)", "0", "0", "3,872", "seventh-pass"
+   "route-52", "15f5ee5", "mangalore_lq", "ECO and GDS, whole sign-off run (FAIL on two stale pending rows only)", "+54.8", "0", "+9.3 (FF), +27.5 (SS)", "0", "0", "2,331", "seventh-pass"
+   "targets-52", "15f5ee5", "both", "flat timing and project checks, all passing", "+26.7 (flat, func)", "0", "+6.6 (FF, flat)", "n/a", "n/a", "n/a", "seventh-pass"
