@@ -10,7 +10,7 @@ must be replayed to the reorder buffer (ROB). You place it as one hard block,
 
 Each measured figure on this page names the run that made it, as the Runs
 page names it. A figure read from a flow script or a constraint file is a set
-figure and is marked as such. The block is not yet signed off as a whole (see
+figure and is marked as such. The block is signed off at both levels (see
 Open items).
 
 Outline
@@ -79,7 +79,7 @@ die edge.
 
 Each partition is an 85.968 um square with its pins on the edge that faces
 the central channel. Every strip and channel between the parts and the die
-edge is 12 um wide (widest 12.000 um, run targets-48d). The only wider top
+edge is 12 um wide (widest 12.000 um, run route-52). The only wider top
 area is the top logic region east of bank 0, 54.984 um wide, which holds the
 allocator, the merge, the BIST controller and the two store-set macros
 against the north edge. The gaps between the south banks and the channel east
@@ -280,20 +280,20 @@ each 32x46 macro and 2.5 mW for each 256x32 macro, 21 mW in all).
      - Run
    * - Workload power (testbench, sustained workload)
      - no limit, about 57 mW estimated
-     - 64.8 mW
-     - route-48d
+     - 64.3 mW
+     - route-52
    * - Static drop of the top, at the workload
      - 1.9%
-     - VDD 1.134%, VSS 1.063%
-     - eco-48d
+     - VDD 1.107%, VSS 1.065%
+     - route-52
    * - Static drop of a partition, at the workload
      - 0.5%
-     - VDD 0.260%, VSS 0.221%
-     - route-48d
+     - VDD 0.235%, VSS 0.230%
+     - route-52
    * - Both levels, at 1.25 times the workload
      - 3%
-     - VDD 1.742%, VSS 1.605%
-     - targets-48d
+     - VDD 1.677%, VSS 1.619%
+     - route-52
 
 These drops assume a bump at every grid point above. If your bump map
 differs, the top's drop must be analysed again with your bumps as its feed
@@ -329,8 +329,8 @@ Clocks and resets
 The three clocks are asynchronous to each other. The constraints give every
 clock 30 ps of setup and 8 ps of hold uncertainty, and timing is checked
 for setup at SS (0.63 V, 100 C) and for hold at SS and FF. The top's register
-clock arrivals of ``clk`` lie 359.4 to 447.4 ps after the pin at SS (the
-flow's own figure, run route-48d). Balance your clock tree to the block's
+clock arrivals of ``clk`` lie 417.2 to 542.3 ps after the pin at SS, with a
+mean of 490.8 ps (the flow's own figure, run route-52). Balance your clock tree to the block's
 mean register arrival, because every port budget counts from it (see Port
 budgets).
 
@@ -472,7 +472,7 @@ To run the program:
 When the program starts, every link closes and the controller waits 32 cycles
 for the pipelines to drain. The program takes 23,135 ``clk`` cycles from its
 start to done (the Mangalore-LQ interface, section Memory BIST), and the
-testbench's BIST run measured at most 23,201 cycles (run route-48d) against
+testbench's BIST run measured at most 23,201 cycles (run route-52) against
 the specification's 40,000. The block stays closed after the program until
 ``rst_n``, because the program overwrites the payload memories and the
 store-set table, and the reset sequence clears the table again. The Memory
@@ -519,7 +519,7 @@ each partition.
      - 540
 
 The lengths are those of run place-48, with 2,182 scan flops at the top and
-3,240 in each partition. In run targets-48d the chains of each level were
+3,240 in each partition. In run route-52 the chains of each level were
 within 0.00% (partition) and 0.37% (top) of each other, against the
 specification's 3%.
 
@@ -604,8 +604,8 @@ delays keep reference pins on the block's clock tree, so they go on counting
 from the extracted arrivals.
 
 Sign-off holds every register on a port path within 62.5 ps of the mean
-arrival. The top's port registers lay within 48.6 ps at SS and 49.6 ps at FF
-(run eco-48d), and the partition's within 10.6 ps (run route-48d).
+arrival. The top's port registers lay within 22.9 ps at SS and 17.7 ps at FF
+(run route-52), and the partition's within 8.8 ps at SS (run route-52).
 
 Contracts with the core
 -----------------------
@@ -690,12 +690,13 @@ These figures rest on models that are not final:
 Open items
 ----------
 
-The block is not signed off. In route-51 the partition ends ``SIGNOFF
-PASS lq_bank`` (27 checks, and 28 under the release bar) with setup +13.1 ps
-at SS and hold +4.0 ps at FF, built for the edges that the top gives its
-pins (probe, snoop and load-write inputs from 30 to 430 ps after the mean
-clock). The top passes 26 of its sign-off checks and fails two. These items
-are open:
+Both levels are signed off. Run route-52, ``make signoff`` from a clean
+checkout, ends ``SIGNOFF PASS lq_bank``, and both release bars on its
+databases end ``SIGNOFF PASS`` (28 checks for the partition, 29 for the top).
+Setup is +13.1 ps in the partition and +54.8 ps at the top at SS, hold +4.0
+and +9.3 ps at FF, and flat timing across the hierarchy passes (+26.7 ps
+setup in ``func`` at SS, +6.6 ps hold at FF). These items are left open and
+do not affect the figures above:
 
 .. list-table:: Open items
    :header-rows: 1
@@ -703,15 +704,9 @@ are open:
    * - Item
      - Figure
      - Run
-   * - Top setup at SS
-     - -6.8 ps on 2 endpoints, ``u_regs.step[36]`` to ``u_regs.g_counter[9].count[28]``: the counters' clock gates are clocked with the partition pins, about 120 ps ahead of the register tree at their registers. Flat timing gives the same path and figure; its hold is +6.6 ps at FF.
-     - route-51
-   * - Top port-register skew
-     - 75.1 ps at SS against 62.5 ps, 33 of 663 port registers, worst ``sp_port_mask[14]``
-     - route-51
-   * - One clean ``make signoff`` with this flow
-     - Route-51 was resumed once in its folder, at 9cf424c.
-     - route-51
-
-The figures on this page will be refreshed from the release run, the next
-clean ``make signoff`` with the top's ECO stage on.
+   * - The TAP's controller is placed in the west strip, not by its pins in the east strip
+     - Timing and the ``tck`` clock slew pass (45.9 ps at TT for all clocks of the top)
+     - route-52
+   * - Six registers of event counter 9 are placed in the channel north of bank 3
+     - Its gated tree spans 170 um; the counter's worst path is +57.6 ps at SS (own probe, not sign-off)
+     - route-52

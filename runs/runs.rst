@@ -49,3 +49,4 @@ reached. The record of each run is beside this page.
    "route-52", "15f5ee5", "lq_bank", "ECO and GDS, whole sign-off run (PASS)", "+13.1", "0", "+4.0 (FF), +7.0 (SS)", "0", "0", "3,872", "seventh-pass"
    "route-52", "15f5ee5", "mangalore_lq", "ECO and GDS, whole sign-off run (FAIL on two stale pending rows only)", "+54.8", "0", "+9.3 (FF), +27.5 (SS)", "0", "0", "2,331", "seventh-pass"
    "targets-52", "15f5ee5", "both", "flat timing and project checks, all passing", "+26.7 (flat, func)", "0", "+6.6 (FF, flat)", "n/a", "n/a", "n/a", "seventh-pass"
+   "release-52", "c6de5c0 (inputs of 15f5ee5)", "both", "release bars on route-52's databases (PASS at both levels), make handoff", "+13.1 and +54.8", "0", "+4.0 and +9.3 (FF)", "0", "0", "3,872 and 2,331", "seventh-pass"

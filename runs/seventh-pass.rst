@@ -158,3 +158,45 @@ that route-51 had left::
 
 Every other item of both checks passed. The rows were removed in 851d2a9,
 which changes no input of any stage.
+
+The rest of route-52 passed: scan shift through the partition's six chains
+(12 checks) and through all 32 chains of the top with the partitions' final
+netlists (64 checks), the four-state check (17 checks), and every target
+script. Flat timing, on the partition's SPEF stitched into the top's::
+
+    flat: mode     corner  setup wns        tns  fails   hold wns        tns  fails  clk spread
+    flat: func     slow         26.7        0.0      0       20.0        0.0      0       147.3
+    flat: func     fast        278.1        0.0      0        6.6        0.0      0       100.8
+    flat: shift    slow          0.0        0.0      0       29.3        0.0      0       147.3
+    flat: shift    fast          0.0        0.0      0        8.2        0.0      0        97.2
+    PASS flat_timing: worst setup 0.0 ps (shift slow), worst hold 6.6 ps (func fast), 8 of 8 sessions (at least 0 ps)
+
+The 0.0 ps in shift is the lockup latches' time borrowing (``time borrowed
+from endpoint`` in ``shift_slow.setup.rpt``), as in route-51.
+
+``make signoff`` ended ``9 passed, 1 failed`` (the top's sign-off) after
+about three and a half hours: partition flow 2,434 s, top flow 7,227 s, the top's
+sign-off 1,069 s, target scripts 998 s.
+
+Release bars and hand-off
+-------------------------
+
+In route-52's clone, updated to c6de5c0 (``signoff/pending`` empty, no stage
+input changed), both release bars ran on route-52's databases, each into its
+own folder, beside ``make handoff``:
+
+.. csv-table::
+   :header: "Command", "Verdict"
+
+   "``signoff run signoff/lq_bank.toml --release -j 5 --out build/signoff/lq_bank-release``", "SIGNOFF PASS lq_bank: 28 passed"
+   "``signoff run signoff/mangalore_lq.toml --release -j 8 --out build/signoff/mangalore_lq-release``", "SIGNOFF PASS mangalore_lq: 29 passed"
+   "``make handoff HANDOFF_THREADS=2``", "28 views in build/handoff"
+
+``make handoff`` was started while ``make signoff`` ran its target scripts,
+since it reads only the final databases and no sign-off output. It wrote the top's GDS
+with the partitions merged in, the top's LEF abstract, Liberty of the top at
+the slow, typical and fast corners with its arc list, the final and power-pin
+netlists and the SPEF of both levels at each corner, the SDC of both levels in
+the four modes, the scan chain order and the BIST program and diagnosis map.
+The same target had written the same 28 views from route-51's databases
+earlier in this pass.

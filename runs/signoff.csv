@@ -25,16 +25,16 @@ mangalore_lq,bench_searches_per_cycle,3
 mangalore_lq,bench_violation_latency_cycles,8
 mangalore_lq,bench_workload_end_ns,5846
 mangalore_lq,bench_workload_start_ns,846
-mangalore_lq,cell_area_um2,2337.04
+mangalore_lq,cell_area_um2,2331.25
 mangalore_lq,core_area_um2,58792.5
 mangalore_lq,die_area_um2,59937.6
 mangalore_lq,excepted_endpoints,1964
 mangalore_lq,exceptions,20
-mangalore_lq,hold_slack_ns,0.008281
+mangalore_lq,hold_slack_ns,0.009306
 mangalore_lq,max_delays_ns,1.25
 mangalore_lq,period_ns,1.25
-mangalore_lq,power_mw,64.4345
-mangalore_lq,setup_slack_ns,-0.006758
+mangalore_lq,power_mw,64.3202
+mangalore_lq,setup_slack_ns,0.054818
 mangalore_lq,synth_cells,12628
 mangalore_lq,timed_endpoints,24940
-mangalore_lq,wire_length_um,271102
+mangalore_lq,wire_length_um,271489
