@@ -13,6 +13,7 @@ module mangalore_lq_tb;
   localparam int REG_RST_CYCLES = 4;
   localparam int TRST_CYCLES = 2;
   localparam int MBIST_LIMIT = 40000;
+  localparam int MBIST_CYCLES = 23135;
 
   // Register map
   localparam logic [5:0] REG_CTRL = 6'h00;
@@ -2098,7 +2099,7 @@ module mangalore_lq_tb;
     quiesce("two probes");
   endtask
 
-  // Every entry of every bank written by each pipe while a search of its line arrives
+  // Every entry of every bank written by each pipe while each kind of search of its line arrives
   task automatic case_bypass_sweep();
     lq_load target;
     logic [LINE_BITS-1:0] line;
@@ -2113,12 +2114,16 @@ module mangalore_lq_tb;
     dispatch_count(3 * LQ_ENTRIES);
     execute_batch(0, 3 * LQ_ENTRIES);
     run_cycles(10);
-    for (int round = 0; round < 3; round++) begin
+
+    // Pair each pipe with each search over nine rounds
+    // A position lands on the same bank and entry in every round, because the banks take their
+    // turns in a fixed order.
+    for (int round = 0; round < 9; round++) begin
       $display("[%0d] bypass sweep round %0d", cycle, round);
       for (int position = 0; position < LQ_BANKS * LQ_ENTRIES; position++) begin
         target = model.live[model.head_seq];
-        port = int'((target.seq + round) % 3);
-        search = int'((target.seq / 3 + round) % 3);
+        port = (position + round) % 3;
+        search = (position + round / 3) % 3;
         line = fresh_line();
         mask = 8'h01 << ((target.seq + 3 * round) % 8);
         at = cycle + 2;
@@ -2147,53 +2152,63 @@ module mangalore_lq_tb;
     quiesce("bypass sweep");
   endtask
 
-  // Every entry searched after its write, then retired two at a time
+  // Every entry of every bank searched after a write by each pipe, then retired two at a time
   task automatic case_stored_sweep();
     lq_load pair[2];
     logic [LINE_BITS-1:0] lines[2];
     logic [MASK_BITS-1:0] masks[2];
     longint at;
+    longint first;
+    int slots[2];
     $display("[%0d] case: searches of stored lines and masks at every position", cycle);
     rob_owed_flush = 0;
-    for (int shift = 0; shift < 2; shift++) begin
 
-      // Shift the pairs by one position in the second pass
-      if (shift == 1) begin
-        dispatch_count(1);
-        execute_batch(0, 1);
-        run_cycles(10);
+    // Keep three banks of younger loads live so that every bank takes its turn
+    // A slot, counted from the first load under test, then stays on one bank and entry.
+    dispatch_count(3 * LQ_ENTRIES);
+    execute_batch(0, 3 * LQ_ENTRIES);
+    run_cycles(10);
+    first = model.head_seq;
+    for (int pass = 0; pass < 3; pass++) begin
+
+      // Shift the pairs by one position in each later pass
+      if (pass > 0) begin
         retire_at(1, cycle + 1, 0);
         run_cycles(4);
+        dispatch_count(1);
+        execute_batch(0, 1);
       end
 
       for (int position = 0; position < LQ_BANKS * LQ_ENTRIES; position += 2) begin
-        dispatch_count(2);
         at = cycle + 2;
         for (int k = 0; k < 2; k++) begin
-          pair[k] = batch[k];
+          pair[k] = model.live[model.head_seq + k];
+          slots[k] = int'((pair[k].seq - first) % (LQ_BANKS * LQ_ENTRIES));
           lines[k] = fresh_line();
-          masks[k] = 8'h01 << ((pair[k].seq / 2 + shift) % 8);
-          write_at(pair[k], lines[k], masks[k], int'((pair[k].seq + k + shift) % 3), at);
+          masks[k] = 8'h01 << ((slots[k] / 2 + pass) % 8);
+          write_at(pair[k], lines[k], masks[k], (slots[k] + pass) % 3, at);
         end
 
-        // Every other mask bit misses
+        // Miss with every other mask bit, and with a store younger than the load
         at = cycle + 5;
         for (int k = 0; k < 2; k++)
           probe_at(k, pair[k].seq, lines[k], ~masks[k], 8'h62, at);
-        run_cycles(16);
         for (int k = 0; k < 2; k++)
-          expect_no_report("stored mask, other bits", pair[k], at);
+          probe_at(1 - k, pair[k].seq + 1, lines[k], masks[k], 8'h65, at + 1);
+        run_cycles(17);
+        for (int k = 0; k < 2; k++)
+          expect_no_report("stored mask, other bits or a younger store", pair[k], at);
 
         // The written bit hits, the younger load first
         at = cycle + 2;
         probe_at(int'(pair[1].seq % 2), pair[1].seq, lines[1], masks[1], 8'h63, at);
         expect_report("stored mask, younger load", pair[1], CAUSE_STORE, at, 20);
         at = cycle + 2;
-        if ((pair[0].seq / 2) % 3 == 2)
+        if ((slots[0] / 2) % 3 == 2)
           snoop_at(lines[0], at);
         else
           probe_at(int'(pair[0].seq % 2), pair[0].seq, lines[0], masks[0], 8'h64, at);
-        expect_report("stored mask, older load", pair[0], (pair[0].seq / 2) % 3 == 2 ? CAUSE_SNOOP : CAUSE_STORE, at, 20);
+        expect_report("stored mask, older load", pair[0], (slots[0] / 2) % 3 == 2 ? CAUSE_SNOOP : CAUSE_STORE, at, 20);
 
         // Retire both marked loads in one transfer
         for (int k = 0; k < 2; k++)
@@ -2201,6 +2216,12 @@ module mangalore_lq_tb;
         run_cycles(10);
         retire_at(2, cycle + 1, 1);
         run_cycles(4);
+
+        // Snoop the retired lines, which must mark nothing, and refill the queue
+        for (int k = 0; k < 2; k++)
+          snoop_at(lines[k], cycle + 1 + k);
+        dispatch_count(2);
+        execute_batch(0, 2);
       end
     end
     rob_owed_flush = 1;
@@ -3520,7 +3541,7 @@ module mangalore_lq_tb;
     tap_ir(IR_MBIST_CTRL);
     tap_dr(1, 256'h0, shifted);
 
-    // Full program with the queue empty, with a stuck bit in bank 2's odd payload memory
+    // Full program with the queue empty, with a stuck bit in bank 2's odd payload memory and later one in bank 0's
     if (with_fault) begin
       lq_macro_fault_pkg::fault_instance = "u_bank2.u_payload.u_odd.u_macro";
       lq_macro_fault_pkg::fault_address = 21;
@@ -3528,6 +3549,7 @@ module mangalore_lq_tb;
       lq_macro_fault_pkg::fault_value = 1'b1;
       lq_macro_fault_pkg::fault_enable = 1'b1;
       diag_expected[15 * 7 +: 15] = {6'd40, 8'd21, 1'b1};
+      diag_expected[15 * 3 +: 15] = {6'd18, 8'd9, 1'b1};
     end
     run_cycles(40);
     reg_read(REG_STATUS, value);
@@ -3602,6 +3624,17 @@ module mangalore_lq_tb;
             fail($sformatf("MBIST_STATUS %04b during the program, expected running", polled[3:0]));
           end
         end
+      end
+
+      // Move the stuck bit to bank 0's odd memory after two backgrounds
+      // Each collar keeps its first fail, so both faults stay on record.
+      if (with_fault) begin
+        run_cycles(int'(start_cycle + MBIST_CYCLES / 2 - cycle));
+        lq_macro_fault_pkg::fault_instance = "u_bank0.u_payload.u_odd.u_macro";
+        lq_macro_fault_pkg::fault_address = 9;
+        lq_macro_fault_pkg::fault_bit = 18;
+        lq_macro_fault_pkg::fault_value = 1'b0;
+        $display("[%0d] stuck bit moved to bank 0's odd payload memory", cycle);
       end
     join
     if (!done_seen)
