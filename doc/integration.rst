@@ -690,9 +690,12 @@ These figures rest on models that are not final:
 Open items
 ----------
 
-Both levels are signed off. Run route-52, ``make signoff`` from a clean
-checkout, ends ``SIGNOFF PASS lq_bank``, and both release bars on its
-databases end ``SIGNOFF PASS`` (28 checks for the partition, 29 for the top).
+Both levels are signed off. Run route-53, ``make signoff`` from a clean
+checkout of release 1.0, ends ``SIGNOFF PASS lq_bank`` and ``SIGNOFF PASS
+mangalore_lq``, and both release bars on its databases end ``SIGNOFF PASS``
+(28 checks for the partition, 29 for the top). It rebuilt route-52's
+databases byte for byte, so every figure on this page that names route-52
+is route-53's as well.
 Setup is +13.1 ps in the partition and +54.8 ps at the top at SS, hold +4.0
 and +9.3 ps at FF, and flat timing across the hierarchy passes (+26.7 ps
 setup in ``func`` at SS, +6.6 ps hold at FF). These items are left open and

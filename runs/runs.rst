@@ -50,3 +50,9 @@ reached. The record of each run is beside this page.
    "route-52", "15f5ee5", "mangalore_lq", "ECO and GDS, whole sign-off run (FAIL on two stale pending rows only)", "+54.8", "0", "+9.3 (FF), +27.5 (SS)", "0", "0", "2,331", "seventh-pass"
    "targets-52", "15f5ee5", "both", "flat timing and project checks, all passing", "+26.7 (flat, func)", "0", "+6.6 (FF, flat)", "n/a", "n/a", "n/a", "seventh-pass"
    "release-52", "c6de5c0 (inputs of 15f5ee5)", "both", "release bars on route-52's databases (PASS at both levels), make handoff", "+13.1 and +54.8", "0", "+4.0 and +9.3 (FF)", "0", "0", "3,872 and 2,331", "seventh-pass"
+   "route-53", "8cfb353", "lq_bank", "ECO and GDS, whole sign-off run (PASS), databases as route-52's", "+13.1", "0", "+4.0 (FF), +7.0 (SS)", "0", "0", "3,872", "release-1.0"
+   "route-53", "8cfb353", "mangalore_lq", "ECO and GDS, whole sign-off run (PASS), databases as route-52's", "+54.8", "0", "+9.3 (FF), +27.5 (SS)", "0", "0", "2,331", "release-1.0"
+   "targets-53", "8cfb353", "both", "flat timing and project checks, all passing", "+26.7 (flat, func)", "0", "+6.6 (FF, flat)", "n/a", "n/a", "n/a", "release-1.0"
+   "release-53", "8cfb353", "both", "release bars on route-53's databases (PASS at both levels), make handoff", "+13.1 and +54.8", "0", "+4.0 and +9.3 (FF)", "0", "0", "3,872 and 2,331", "release-1.0"
+   "tbcheck", "f0ac170", "both", "bench, coverage and mutant checks of the wider bench", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release-1.0"
+   "head-53", "f0ac170", "both", "release bars on route-53's databases with the wider bench (PASS at both levels)", "+13.1 and +54.8", "0", "+4.0 and +9.3 (FF)", "0", "0", "3,872 and 2,331", "release-1.0"
