@@ -241,16 +241,24 @@ proc open_stage {odb {corners slow}} {
   puts "flow: opened $odb with $::env(SDC_FILE) at $corners"
 }
 
-# Release the scan inputs for hold repair
-# The functional constraints hold scan_en and scan_in by case analysis, which
-# leaves the shift paths into every scan input and lockup latch unrepaired.
-# The scan inputs' setup is left out, because their 8 ns budgets belong to
-# the 10 ns shift clock, and scan_en has no hold to meet, because sign-off
-# holds it constant in every mode.
+# Release the test inputs for timing repair
+# The functional constraints hold scan_en, scan_in and test_mode by case analysis, which
+# leaves the shift paths into every scan input and lockup latch unrepaired. scan_en is
+# timed against the 10 ns shift clock, eight functional periods, which sign-off times in
+# shift with no exception. The setup of the scan inputs and test_mode is left to sign-off's
+# shift mode, where their 8 ns budgets belong, and their hold is repaired here.
 proc release_scan_inputs {} {
-  unset_case_analysis [get_ports {scan_en scan_in*}]
-  set_false_path -from [get_ports scan_en]
-  set_false_path -setup -from [get_ports scan_in*]
+  unset_case_analysis [get_ports -quiet {scan_en scan_in* test_mode}]
+  set_multicycle_path -setup 8 -from [get_ports scan_en]
+  set_multicycle_path -hold 7 -from [get_ports scan_en]
+  set_false_path -setup -from [get_ports -quiet {scan_in* test_mode}]
+
+  # Leave scan_en's paths into reg_clk's flops to sign-off
+  # The functional crossing bound of 1.25 ns covers them here, which no shift input meets.
+  # In shift both clocks come from the shift clock, and sign-off times them there.
+  if {[llength [get_clocks -quiet reg_clk]] > 0} {
+    set_false_path -from [get_ports scan_en] -to [all_registers -clock reg_clk]
+  }
 }
 
 # Summarize setup and hold at each corner, and keep the worst paths

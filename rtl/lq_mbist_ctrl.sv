@@ -4,6 +4,7 @@ module lq_mbist_ctrl (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         request_tck,
+  input  logic         tap_reset_tck,
   input  logic         queue_empty,
   input  logic         ready_to_start,
   output logic         links_closed,
@@ -47,6 +48,8 @@ module lq_mbist_ctrl (
   logic                    request_level;
   logic                    request_seen;
   logic                    request_edge;
+  logic                    tap_reset;
+  logic                    missed;
   logic                    may_start;
   logic                    started;
   logic [1:0]              background;
@@ -79,26 +82,39 @@ module lq_mbist_ctrl (
   endfunction
 
   // Synchronize the request level
-  lq_sync #(
-    .WIDTH (1),
-    .RESET_VALUE (1'b1)
-  ) u_request_sync (
+  // The level is followed through rst_n too, so that a rise during reset is seen and refused
+  // afterwards, while a level that stays high across the reset gives no edge.
+  lq_sync #(.WIDTH(1)) u_request_sync (
     .clk (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .data_in (request_tck),
     .data_out (request_level)
   );
 
+  lq_sync #(.WIDTH(1)) u_tap_reset_sync (
+    .clk (clk),
+    .rst_n (1'b1),
+    .data_in (tap_reset_tck),
+    .data_out (tap_reset)
+  );
+
   // Detect a rising request
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request_seen <= 1'b1;
-    end else begin
-      request_seen <= request_level;
-    end
+    request_seen <= request_level;
   end
 
   assign request_edge = request_level & ~request_seen;
+
+  // Keep a rise during reset until the first cycle after it
+  // Test-Logic-Reset also clears the record, which gives it a known value after power-up.
+  always_ff @(posedge clk) begin
+    if (rst_n || tap_reset) begin
+      missed <= 1'b0;
+    end else if (request_edge) begin
+      missed <= 1'b1;
+    end
+  end
+
   assign may_start = queue_empty & ready_to_start;
 
   // Decode the current operation
@@ -144,7 +160,7 @@ module lq_mbist_ctrl (
             wait_count <= 10'(DRAIN_CYCLES - 1);
             links_closed <= 1'b1;
             refused <= 1'b0;
-          end else if (request_edge) begin
+          end else if (request_edge || missed) begin
             refused <= 1'b1;
           end
         end

@@ -6,6 +6,7 @@ module lq_regs
   // Register port, reg_clk domain
   input  logic                     reg_clk,
   input  logic                     reg_rst_n,
+  input  logic                     reg_clear_n,
   input  logic                     reg_req,
   input  logic                     reg_we,
   input  logic [REG_ADDR_BITS-1:0] reg_addr,
@@ -59,10 +60,13 @@ module lq_regs
   logic                     cross_req;
   logic                     cross_ack;
   logic                     ack_seen;
+  logic                     start;
   logic [REG_DATA_BITS-1:0] core_rdata;
 
-  // The access fields load only while no access is in flight, so they are stable while the
-  // core side samples them after seeing the synchronized request.
+  assign start = req_q && !cross_req && !reg_ack && !ack_seen;
+
+  // The access fields load only as an access starts, so they are stable while the core side
+  // samples them, also when reg_rst_n abandons the access.
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       req_q <= 1'b0;
@@ -71,7 +75,7 @@ module lq_regs
       wdata_q <= '0;
     end else begin
       req_q <= reg_req;
-      if (!cross_req && !reg_ack) begin
+      if (start) begin
         we_q <= reg_we;
         addr_q <= reg_addr;
         wdata_q <= reg_wdata;
@@ -90,18 +94,27 @@ module lq_regs
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       cross_req <= 1'b0;
-      reg_ack <= 1'b0;
       reg_rdata <= '0;
     end else begin
       if (cross_req && ack_seen) begin
         cross_req <= 1'b0;
-        reg_ack <= 1'b1;
         reg_rdata <= core_rdata;
-      end else if (!cross_req && !reg_ack && !ack_seen && req_q) begin
+      end else if (start) begin
         cross_req <= 1'b1;
-      end else if (reg_ack && !req_q) begin
-        reg_ack <= 1'b0;
       end
+    end
+  end
+
+  // Drop the acknowledge as soon as reg_rst_n falls
+  // reg_clear_n falls with the pin and rises with the synchronized reset, so an acknowledge that
+  // returns for an abandoned access never reaches reg_ack.
+  always_ff @(posedge reg_clk or negedge reg_clear_n) begin
+    if (!reg_clear_n) begin
+      reg_ack <= 1'b0;
+    end else if (cross_req && ack_seen) begin
+      reg_ack <= 1'b1;
+    end else if (reg_ack && !req_q) begin
+      reg_ack <= 1'b0;
     end
   end
 

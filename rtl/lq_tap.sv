@@ -10,6 +10,7 @@ module lq_tap #(
   input  logic         test_mode,
   output logic         tdo,
   output logic         mbist_request,
+  output logic         logic_reset,
   input  logic         running,
   input  logic         done,
   input  logic         fail_any,
@@ -159,6 +160,15 @@ module lq_tap #(
       mbist_request <= 1'b0;
     end else if (state == UPDATE_DR && select_ctrl) begin
       mbist_request <= ctrl_shift;
+    end
+  end
+
+  // Flag Test-Logic-Reset for the core side
+  always_ff @(posedge tck or negedge tap_reset_n) begin
+    if (!tap_reset_n) begin
+      logic_reset <= 1'b1;
+    end else begin
+      logic_reset <= next_state == TEST_LOGIC_RESET;
     end
   end
 

@@ -137,6 +137,12 @@ module mangalore_lq
     port_rst_n <= reg_rst_source;
   end
 
+  // Clear the acknowledge at the pin and release it with the synchronized reset
+  // In test mode the pin alone drives the clear, so that scan keeps it steady.
+  logic port_clear_n;
+
+  assign port_clear_n = reg_rst_n & (test_mode | port_rst_n);
+
   // Open the links once reset and the store-set clear are over
   logic clear_busy;
   logic links_closed;
@@ -837,6 +843,7 @@ module mangalore_lq
 
   // Memory BIST and TAP
   logic                                     mbist_request;
+  logic                                     tap_logic_reset;
   logic                                     bist_running;
   logic                                     bist_done;
   logic                                     bist_fail;
@@ -847,6 +854,7 @@ module mangalore_lq
     .clk             (clk),
     .rst_n           (core_rst_n),
     .request_tck     (mbist_request),
+    .tap_reset_tck   (tap_logic_reset),
     .queue_empty     (idle),
     .ready_to_start  (!clear_busy),
     .links_closed    (links_closed),
@@ -874,6 +882,7 @@ module mangalore_lq
     .test_mode     (test_mode),
     .tdo           (tdo),
     .mbist_request (mbist_request),
+    .logic_reset   (tap_logic_reset),
     .running       (bist_running),
     .done          (bist_done),
     .fail_any      (bist_fail),
@@ -885,6 +894,7 @@ module mangalore_lq
   lq_regs u_regs (
     .reg_clk           (reg_clk),
     .reg_rst_n         (port_rst_n),
+    .reg_clear_n       (port_clear_n),
     .reg_req           (reg_req),
     .reg_we            (reg_we),
     .reg_addr          (reg_addr),

@@ -83,6 +83,12 @@ reason = "test_mode bypasses the synchronizer so that the tester drives the rese
 
 # Register port reset
 [[crossing]]
+scheme = "other"
+from = ["reg_rst_n"]
+to = ["u_regs.reg_ack*"]
+reason = "reg_rst_n clears reg_ack asynchronously as it is asserted, and the synchronized port_rst_n gates its release, so the release is timed against reg_clk"
+
+[[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 modes = ["func", "mbist"]
@@ -114,7 +120,7 @@ reason = "four-phase acknowledge from clk into reg_clk"
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.we_q*", "u_regs.addr_q*", "u_regs.wdata_q*"]
-reason = "access fields load only while no access is in flight and are sampled after the synchronized request"
+reason = "access fields load only as an access starts and are sampled after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
@@ -126,6 +132,11 @@ reason = "read data is held from the access until the synchronized acknowledge l
 scheme = "synchroniser"
 from = ["u_tap.mbist_request*"]
 reason = "BIST request level from tck into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.logic_reset*"]
+reason = "Test-Logic-Reset flag from tck into clk, which clears the record of a request made during rst_n"
 
 [[crossing]]
 scheme = "synchroniser"

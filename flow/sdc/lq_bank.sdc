@@ -23,13 +23,11 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Test mode pins
-if {$sdc_mode eq "shift"} {
-  # Hold scan_en high, as the tester does while it shifts
-  set_case_analysis 1 [get_ports scan_en]
-} elseif {$sdc_mode eq "capture"} {
+# In shift scan_en stays free, so that its budget is timed to every scan enable and clock gate.
+if {$sdc_mode eq "capture"} {
   # Hold scan_en low, as the tester does between shifts
   set_case_analysis 0 [get_ports scan_en]
-} else {
+} elseif {$sdc_mode ne "shift"} {
   # Hold scan_en low, as the core ties it in use and in BIST
   set_case_analysis 0 [get_ports scan_en]
 }

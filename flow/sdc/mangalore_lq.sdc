@@ -35,15 +35,13 @@ set_clock_uncertainty -setup 30 [get_clocks tck]
 set_clock_uncertainty -hold 8 [get_clocks tck]
 
 # Test mode pins
-if {$sdc_mode eq "shift"} {
-  # Hold scan_en and test_mode high, as the tester does while it shifts
-  set_case_analysis 1 [get_ports scan_en]
-  set_case_analysis 1 [get_ports test_mode]
-} elseif {$sdc_mode eq "capture"} {
+# In shift scan_en and test_mode stay free, so that their 8 ns budgets are timed to every scan
+# enable, clock gate and reset select that they reach.
+if {$sdc_mode eq "capture"} {
   # Hold scan_en low and test_mode high, as the tester does between shifts
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
-} else {
+} elseif {$sdc_mode ne "shift"} {
   # Hold scan_en and test_mode low, as the core ties them in use and in BIST
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
@@ -155,24 +153,31 @@ set_output_delay {*}$tck_outside -min 0 [get_ports tdo]
 # reg_clk and clk are asynchronous. The request and acknowledge cross through two-flop
 # synchronizers, and the access fields and read data are held stable while they are sampled.
 # In shift the tester drives both clocks from one shift clock with their rising edges together
-# at the pins. The crossings are then bounded at the flops' functional D pins alone, and the
-# scan paths between the two clocks, each through a lockup latch, keep their setup and hold.
+# at the pins. The crossings are then bounded from register to functional D pin alone. The scan
+# paths between the two clocks, each through a lockup latch, and the paths from test_mode into
+# the register port's reset keep their setup and hold against the shift clock.
 if {$sdc_mode eq "shift"} {
+  set from_clk [all_registers -clock clk]
+  set from_reg_clk [all_registers -clock reg_clk]
   set to_clk [flop_data_pins clk]
   set to_reg_clk [flop_data_pins reg_clk]
 } else {
+  set from_clk [get_clocks clk]
+  set from_reg_clk [get_clocks reg_clk]
   set to_clk [all_registers -clock clk]
   set to_reg_clk [all_registers -clock reg_clk]
 }
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks reg_clk] -to $to_clk
-set_false_path -hold -from [get_clocks reg_clk] -to $to_clk
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to $to_reg_clk
-set_false_path -hold -from [get_clocks clk] -to $to_reg_clk
+set_max_delay 1250 -ignore_clock_latency -from $from_reg_clk -to $to_clk
+set_false_path -hold -from $from_reg_clk -to $to_clk
+set_max_delay 1250 -ignore_clock_latency -from $from_clk -to $to_reg_clk
+set_false_path -hold -from $from_clk -to $to_reg_clk
 
 # TAP and BIST controller
-# tck and clk are asynchronous. The start request and the status cross through two-flop
-# synchronizers, and the fail records are held stable once done has crossed.
+# tck and clk are asynchronous. The start request, the status and the Test-Logic-Reset flag
+# cross through two-flop synchronizers, and the fail records are held stable once done has
+# crossed. In shift the bound starts at clk's registers, so that test_mode's release of the
+# TAP reset keeps its 8 ns budget against the shift clock.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks tck] -to [all_registers -clock clk]
 set_false_path -hold -from [get_clocks tck] -to [all_registers -clock clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [all_registers -clock tck]
-set_false_path -hold -from [get_clocks clk] -to [all_registers -clock tck]
+set_max_delay 1250 -ignore_clock_latency -from $from_clk -to [all_registers -clock tck]
+set_false_path -hold -from $from_clk -to [all_registers -clock tck]
