@@ -24,6 +24,10 @@ if {[file tail $database] in {route.odb eco.odb final.odb}} {
   estimate_parasitics -placement
 }
 
+# Release scan_en, so that the views carry its arcs for the top's shift mode
+# The functional constraints hold it low, and the model leaves out the arcs of a held pin.
+unset_case_analysis [get_ports scan_en]
+
 # Write the timing model of this corner
 write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib
 puts "abstract: wrote $build/${design}_$corner.lib from $database"
