@@ -100,6 +100,13 @@ from = ["reg_rst_n"]
 modes = ["shift", "capture"]
 reason = "test_mode bypasses the synchronizer so that the tester drives the reset register, and the tester holds reg_rst_n through every capture"
 
+# Test mode, left free in shift so that its budget is timed
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+modes = ["shift"]
+reason = "the tester raises test_mode before the first shift and holds it through the test, so it changes only between tests"
+
 # TAP reset
 [[crossing]]
 scheme = "other"
@@ -110,12 +117,14 @@ reason = "trst_n clears the TAP's flops directly, as IEEE 1149.1 allows, and its
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.cross_req*"]
-reason = "four-phase request from reg_clk into clk"
+gated_by = ["core_rst_n"]
+reason = "four-phase request from reg_clk into clk, cleared by the distributed core reset, which test_mode selects from the pin in shift"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.cross_ack*"]
-reason = "four-phase acknowledge from clk into reg_clk"
+gated_by = ["port_rst_n"]
+reason = "four-phase acknowledge from clk into reg_clk, cleared by the register port's reset register, which test_mode selects from the pin in shift"
 
 [[crossing]]
 scheme = "qualified"
