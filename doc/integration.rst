@@ -345,14 +345,16 @@ budgets).
      - south
      - 16 ``clk`` cycles
      - The queue, every mark, the pending report, the training requests, the
-       configuration registers and the event counters. After release the
-       block clears both store-set copies in 256 cycles with every link
-       closed.
+       configuration registers, the event counters and the BIST status, and
+       it ends a running BIST program. After release the block clears both
+       store-set copies in 256 cycles with every link closed.
    * - ``reg_rst_n``
      - east
      - 4 ``reg_clk`` cycles
      - The register port's side of the handshake and its output registers.
-       An access in flight is abandoned and gets no ``reg_ack``.
+       ``reg_ack`` falls with the pin, and the rest clears through the
+       synchronizer. An access in flight is abandoned and gets no
+       ``reg_ack``.
    * - ``trst_n``
      - east
      - 2 ``tck`` cycles
@@ -362,6 +364,9 @@ budgets).
 Each reset acts on its own domain alone, all three are active low, and all
 three may be asserted at any time. ``rst_n`` and ``reg_rst_n`` pass two-flop
 synchronizers, and ``rst_n`` closes every link within four ``clk`` cycles.
+``reg_rst_n`` also clears ``reg_ack`` directly, and its release follows the
+synchronizer. Read ``MBIST_DIAG`` before you assert ``rst_n``, which clears
+the BIST status.
 ``trst_n`` resets the TAP asynchronously. The requester on the register port
 must be in the ``reg_rst_n`` domain and hold ``reg_req`` low while that reset
 is asserted. No link accepts a transfer (its ready is low) while ``rst_n`` is
@@ -380,9 +385,10 @@ synchronizers on its control alone:
   ``reg_ack`` is high. The access itself is carried out in the ``clk``
   domain.
 * The TAP starts the BIST controller with the level of its ``MBIST_CTRL``
-  register, which the controller samples in ``clk``. The controller's status
-  returns through synchronizers in ``tck``, and the TAP captures the 150
-  fail-record bits only once the synchronized done is high.
+  register, which the controller samples in ``clk``, and a flag of
+  Test-Logic-Reset crosses the same way. The controller's status returns
+  through synchronizers in ``tck``, and the TAP captures the 150 fail-record
+  bits only once the synchronized done is high.
 
 Test modes
 ----------
@@ -462,9 +468,10 @@ To run the program:
    no dispatch, response or report is in flight.
 #. Load ``MBIST_CTRL`` and shift in 1. The program is requested on the rise
    of this level, which the controller sees after its synchronizer.
-#. Load ``MBIST_STATUS`` and read it until done is set. If refused is set,
-   the queue was not empty or the block was still in reset or in the
-   store-set clear, and the block runs on.
+#. Load ``MBIST_STATUS`` and read it until done or refused is set. If
+   refused is set, the queue was not empty or the block was still in reset
+   or in the store-set clear, and the block runs on. A request made while
+   ``rst_n`` is asserted is refused in the first cycle after the reset.
 #. Load ``MBIST_DIAG`` and shift out its 150 bits. It reads 0 until the
    program is done.
 #. Write 0 to ``MBIST_CTRL`` before you request again.
@@ -528,7 +535,8 @@ transparent while its clock is low) between ``scan_in`` and its first flop,
 because the partitions' clock trees and the top's are built apart. At the top
 a lockup latch sits wherever a chain changes between ``clk`` and
 ``reg_clk``, and every top chain begins and ends on ``clk`` flops. The TAP's
-flops are not scanned. Every scan flop is an ``SDFHx*`` cell, which has only
+flops are not scanned, nor is ``reg_ack``'s, which ``reg_rst_n`` clears
+asynchronously. Every scan flop is an ``SDFHx*`` cell, which has only
 an inverting output, so the data inverts at each flop of a chain. The test
 enable of every clock gate is ``scan_en`` (57 gates in each partition and 12
 at the top, run place-48). The scan pins have 8 ns in and out against the
@@ -598,8 +606,12 @@ drive every input from a ``BUFx2_ASAP7_75t_R`` and load every output with
      - 8,000
 
 ``rst_n`` and ``reg_rst_n`` have no budget. They are bounded at 1.25 ns to
-their synchronizers, without a hold check. Outside ``shift``, ``scan_in`` is
-held at 0 and ``scan_out`` is not timed. In the hand-off constraints the port
+their synchronizers and to ``reg_ack``'s clear, without a hold check. In
+``shift`` the constraints leave ``scan_en`` and ``test_mode`` free, so that
+their 8 ns are timed at both corners to every scan enable, clock gate, reset
+select and the TAP's reset, in the partitions through their timing views.
+Outside ``shift``, ``scan_in`` is held at 0, ``scan_out`` is not timed, and
+``scan_en`` and ``test_mode`` are held as the Modes table gives. In the hand-off constraints the port
 delays keep reference pins on the block's clock tree, so they go on counting
 from the extracted arrivals.
 

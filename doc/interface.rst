@@ -38,7 +38,7 @@ Clocks and resets
    * - ``reg_rst_n``
      - reset, active low
      - held for at least 4 ``reg_clk`` cycles
-     - Register port reset. Sampled through a two-flop synchronizer in ``reg_clk``.
+     - Register port reset. Clears ``reg_ack`` at once, and the rest of the port through a two-flop synchronizer in ``reg_clk``.
    * - ``trst_n``
      - reset, active low
      - held for at least 2 ``tck`` cycles
@@ -56,15 +56,21 @@ Each reset acts on its own domain alone:
   and is acknowledged after that, so it sees the reset values. An access
   that was carried out before the reset took effect may still be
   acknowledged while ``rst_n`` is low, up to five ``reg_clk`` cycles after it
-  falls. With ``test_mode`` high, ``rst_n`` and ``reg_rst_n`` bypass their
-  synchronizers, so every link closes within two ``clk`` cycles after
-  ``rst_n`` falls.
+  falls. ``rst_n`` also ends a running BIST program and clears the BIST
+  status, after which ``MBIST_DIAG`` reads 0, so read ``MBIST_DIAG`` before
+  you assert ``rst_n``. With ``test_mode`` high, ``rst_n`` and ``reg_rst_n``
+  bypass their synchronizers, so every link closes within two ``clk`` cycles
+  after ``rst_n`` falls.
 * ``reg_rst_n`` clears the register port's own side of the handshake and
-  its output registers. An access in flight is abandoned and no ``reg_ack``
-  is given for it. The requester is in the same reset domain and holds
-  ``reg_req`` low while ``reg_rst_n`` is asserted. The queue runs on
-  unaffected. A new request may start in the first ``reg_clk`` cycle after
-  release.
+  its output registers. ``reg_ack`` falls as the pin falls and stays low
+  until release. The request toward the core, the access fields and
+  ``reg_rdata`` are cleared through the synchronizer at the fourth or fifth
+  ``reg_clk`` edge after the pin falls (the second with ``test_mode`` high),
+  so ``reg_rdata`` may change meanwhile. An access in flight is abandoned and
+  no ``reg_ack`` is given for it. A write in flight may or may not have taken
+  effect. The requester is in the same reset domain and holds ``reg_req`` low
+  while ``reg_rst_n`` is asserted. The queue runs on unaffected. A new request
+  may start in the first ``reg_clk`` cycle after release.
 * ``trst_n`` puts the TAP in Test-Logic-Reset with IDCODE selected. A BIST
   program that is running goes on to its end, and its result can be read
   after the TAP is out of reset.
@@ -197,6 +203,10 @@ transfer accepted in the same cycle or earlier whose response has not yet been
 transferred. Those dispatches never get a response. A bank is released, and
 its filter cleared, when its epoch is closed (the bank is full) and its last
 load retires. A flush leaves the filters as they are.
+
+A bank released by a retire in cycle *t* takes a dispatch from cycle *t* + 2.
+A dispatch that waited for it shows its response in cycle *t* + 4, and one
+transferred in cycle *t* + 1 or later does not wait.
 
 Violation to the ROB (north edge, 600 ps)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -496,7 +506,7 @@ The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
      - ``CTRL``
      - RW
      - 0x7
-     - bit 0 filter enable (0 makes every filter test hit), bit 1 counter enable, bit 2 training enable
+     - bit 0 filter enable (0 makes every filter test hit), bit 1 counter enable, bit 2 training enable (clearing it stops new training requests, and requests already queued are still written)
    * - 0x01
      - ``STATUS``
      - RO
@@ -516,7 +526,7 @@ The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
      - ``LOAD_WRITES``
      - RW
      - 0
-     - Load-pipe writes accepted
+     - Load-pipe writes transferred, including a write that a flush of its cycle drops
    * - 0x06
      - ``STORE_PROBES``
      - RW
@@ -531,7 +541,7 @@ The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
      - ``SEARCHES_FILTERED``
      - RW
      - 0
-     - Bank searches skipped because the filter missed
+     - One for each bank that the fan-out searches and whose filter misses
    * - 0x09
      - ``STORE_VIOLATIONS``
      - RW
@@ -569,8 +579,13 @@ The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
      - Cycles with ``dsp_valid`` high and ``dsp_ready`` low
 
 Counters count while ``CTRL`` bit 1 is set, wrap at 2^32, and take a written
-value. Other addresses read 0 and ignore writes. ``SEARCHES_FILTERED`` counts
-one for each bank and each probe or snoop that the filter skipped.
+value. Other addresses read 0 and ignore writes. Bits that the table does not
+list read 0 and ignore writes. ``SEARCHES_FILTERED`` counts one for each bank
+that the fan-out searches (every live bank for a snoop, the live banks not
+older than the store for a probe) and whose filter misses. Free banks count
+nothing. ``HEAD_TAIL`` bits 25:16 and ``STATUS`` bit 0 count the loads that
+have been given positions. A dispatch that waits in the input stage is not
+counted.
 
 Test access (east edge, 8 ns)
 -----------------------------
@@ -602,6 +617,10 @@ Test access (east edge, 8 ns)
 The clock gates' test enable is ``scan_en``, so that in capture they follow
 their functional enables and their enable logic is tested by scan.
 
+Both ``scan_en`` and ``test_mode`` may change 8 ns after a rising edge of the
+10 ns shift clock, as ``scan_in`` does, and reach every scan flop, clock gate
+and reset select before the next edge.
+
 TAP instructions (4-bit IR)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -616,7 +635,7 @@ TAP instructions (4-bit IR)
      - 32 bits
    * - 0010
      - ``MBIST_CTRL``
-     - 1 bit: 1 requests a BIST program
+     - 1 bit: 1 requests a BIST program. Capture-DR loads the current level. Test-Logic-Reset, by ``trst_n`` or by TMS, clears it, so a later 1 is a new rise.
    * - 0011
      - ``MBIST_STATUS``
      - 4 bits: bit 0 running, bit 1 done, bit 2 any fail, bit 3 refused
@@ -652,11 +671,19 @@ Memory BIST
 -----------
 
 ``MBIST_CTRL`` is a level, and a program is requested on its rise, so write 0
-before you request again. Writing 1 to ``MBIST_CTRL`` requests a program. It starts only if the queue is
-empty and the block is out of reset and the store-set clear. Otherwise the
-request is refused (status bit 3) and the block runs on. Once started, every
-link closes and stays closed after the program, until ``rst_n``, because the
-program overwrites the payload memories and the store-set table.
+before you request again. Writing 1 to ``MBIST_CTRL`` requests a program. It
+starts only if the queue is empty and the block is out of reset and the
+store-set clear. Otherwise the request is refused (status bit 3) and the
+block runs on. A rise while ``rst_n`` is asserted is refused in the first
+cycle after the reset, even if the level has fallen again by then, unless
+the TAP passes Test-Logic-Reset before the reset ends. A level that stays
+high across ``rst_n`` is no new request. A rise while a program runs is
+ignored. Once started, every link closes and stays closed after the program,
+until ``rst_n``, because the program overwrites the payload memories and the
+store-set table.
+
+``MBIST_CTRL`` takes its new value on the rising edge of ``tck`` that leaves
+Update-DR, and the links close within six ``clk`` cycles after that edge.
 
 The program is March SS over four data backgrounds, with all ten macros tested
 at once over a 256-word address space. Each macro's collar skips operations

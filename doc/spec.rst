@@ -216,15 +216,69 @@ runs them.
 What the models decided
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The decisions taken while writing the models, and the testbench case made from
-each counterexample, are entered here from the Mangalore-LQ protocol models
-page.
+The models' writer had to decide the rules below, and each counterexample that
+the models found became a directed case of the testbench. Case numbers are
+those of the Mangalore-LQ protocol models, section Cases for the testbench.
 
-==================================  =====  ==============
-Decision or counterexample          Model  Testbench case
-==================================  =====  ==============
-to be filled from the models' runs
-==================================  =====  ==============
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 36
+
+   * - Decision or counterexample
+     - Model
+     - Testbench case
+   * - A load reads its data in the cycle of its address write, so a probe or
+       snoop transferred in that cycle or later, before the load retires, must
+       report it. Without the write bypass at the CAM compare or at the filter
+       test the violation is lost (case 1).
+     - both
+     - "load write and a search in one cycle", also at every position
+   * - A retire or flush reaches the bank input register in the cycle in which
+       a search of its own cycle reaches the CAM compare, so a later search
+       never sees a removed entry. A mark and a write that meet the clearing
+       of their entry on one clock edge are lost.
+     - pipeline
+     - "a retire and a flush", and the random runs
+   * - The block owes a flush only for a report that is not stale. Owed for a
+       stale report, it blocks every later report (case 2).
+     - pipeline
+     - "a report accepted in the cycle after a flush"
+   * - The owed flush is set only for a load that is still live at the
+       transfer, not removed by the retire or flush in the port register.
+     - both
+     - "a report accepted in the cycle after a flush"
+   * - The merge holds back a report at or after the one taken in the same
+       cycle, so ``vio_ready`` reaches the merge's choice as well as the output
+       register's load enable.
+     - both
+     - "DR4: a report held, then ready for two cycles"
+   * - The merge drops candidates at or after a flush in the port-register
+       cycle and in at least the two cycles after it. With one cycle after
+       it, a flushed load's candidate is shown three cycles after the flush
+       (case 3). The RTL keeps four cycles after it, which the pipeline model
+       also passes.
+     - pipeline
+     - "a flush while a mark is on its way to the output"
+   * - A flush at the pins kills the dispatch responses that are not yet
+       transferred on its own clock edge. Killed from the port register
+       instead, a response is shown for a flushed dispatch (case 6).
+     - messages
+     - "a flush and a dispatch in one cycle", "a flush while dispatches wait
+       without positions"
+   * - The ROB contract's retire window of 8 cycles holds, and 7 would too.
+       With 6 a violation is lost (case 5).
+     - pipeline
+     - "retire at the limit of the ROB contract"
+   * - The ROB must not retire while ``vio_valid`` is high (contract rule 3).
+       A ROB that keeps only the retire window loses a violation (case 4).
+     - pipeline
+     - the testbench's ROB keeps rule 3 in every run, "DR4: a report held,
+       then ready for two cycles"
+   * - A report shows at most 8 cycles after its search, and a bound of 7
+       fails, so the search pipeline has no spare cycle.
+     - pipeline
+     - the latency figure of every run, "retire at the limit of the ROB
+       contract"
 
 Memories
 --------
@@ -318,13 +372,15 @@ enough for these reasons.
        the ``clk`` side samples again after release.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
-     - Assertion clears the ``reg_clk`` side at once. An access that the reset
-       abandons must also have returned to idle on the ``clk`` side before a
-       new request starts. With ``reg_req`` low, the ``clk`` side sees the fall
+     - Assertion clears ``reg_ack`` at once and the request toward the
+       ``clk`` side at the fourth or fifth ``reg_clk`` edge. An access that
+       the reset abandons must have returned to idle on the ``clk`` side
+       before a new request starts. The ``clk`` side sees the request fall
        within three ``clk`` cycles (3.75 ns, under one ``reg_clk`` cycle) and
-       lowers its acknowledge, which reaches the ``reg_clk`` side through two
-       synchronizer stages and the ``reg_ack`` register in three more
-       ``reg_clk`` cycles. Four cycles (20 ns) cover that round trip.
+       lowers its acknowledge. Release reaches the port three ``reg_clk``
+       edges after the pin rises, so with four cycles (20 ns) of assertion
+       the acknowledge is low before the port's acknowledge synchronizer
+       leaves reset and a new request can start.
    * - ``trst_n``
      - 2 ``tck`` cycles
      - The TAP is reset asynchronously, so its own flops clear at once. The
@@ -348,7 +404,7 @@ Modes
 Mode         ``test_mode``  ``scan_en``  What the mode holds and times
 ===========  =============  ===========  =============================
 ``func``     0              0            All three clocks at speed, every port budget, BIST idle
-``shift``    1              1            ``clk`` and ``reg_clk`` at 100 MHz, scan paths, every clock gate open, reset synchronizers bypassed, TAP held in reset, scan pins at 8 ns
+``shift``    1              1            ``clk`` and ``reg_clk`` at 100 MHz, scan paths, every clock gate open, reset synchronizers bypassed, TAP held in reset, scan pins at 8 ns, with ``scan_en`` and ``test_mode`` left free so that their paths are timed
 ``capture``  1              0            ``clk`` at 800 MHz, functional paths at speed, clock gates following their enables, TAP held in reset
 ``mbist``    0              0            ``clk`` at 800 MHz, collars selecting the BIST bus, links closed, BIST bus and collar paths at speed
 ===========  =============  ===========  =============================
@@ -371,7 +427,9 @@ at the chain's end would change ``scan_out`` only at the falling edge, 5 ns
 into the 10 ns shift cycle, and miss the 8 ns output budget of the test pins
 by about 3.5 ns. At the head it holds the incoming bit for the half cycle that
 protects hold against the upstream chain. The TAP's flops are not scanned,
-and the TAP stays in reset while ``test_mode`` is high.
+and the TAP stays in reset while ``test_mode`` is high. Nor is ``reg_ack``'s
+flop, because ``reg_rst_n`` clears it asynchronously and ASAP7 has no scan
+flop with an asynchronous clear.
 
 While shifting, the tester drives ``clk`` and ``reg_clk`` from one 100 MHz
 shift clock, with both rising edges at the same time at the pins. The two
