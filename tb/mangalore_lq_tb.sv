@@ -261,12 +261,19 @@ module mangalore_lq_tb;
     end
   end
 
+  // Hold reg_clk low longer once, which moves its phase against clk
+  real reg_shift = 0.0;
+
   initial begin
     wait (clocks_set);
     #(reg_start);
     forever begin
       #(reg_period / 2.0);
       reg_clk = ~reg_clk;
+      if (!reg_clk && reg_shift > 0.0) begin
+        #(reg_shift);
+        reg_shift = 0.0;
+      end
     end
   end
 
@@ -1187,6 +1194,23 @@ module mangalore_lq_tb;
     reg_req_seen <= reg_req;
     rst_low_since_reg <= rst_n ? 0 : rst_low_since_reg + 1;
   end
+
+  // Check that reg_ack stays low from the fall of reg_rst_n until the next request rises
+  bit ack_quiet = 0;
+  int ack_quiet_edges = 0;
+  string ack_quiet_what = "";
+
+  always @(posedge reg_req)
+    ack_quiet = 0;
+
+  always @(posedge reg_clk)
+    if (ack_quiet)
+      ack_quiet_edges++;
+
+  always @(posedge reg_ack)
+    if (ack_quiet)
+      fail($sformatf("%s: reg_ack rose at reg_clk edge %0d after reg_rst_n fell, with reg_req low and reg_rst_n %0d",
+                     ack_quiet_what, ack_quiet_edges, reg_rst_n));
 
   task automatic reg_access(input bit write, input logic [5:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit done);
@@ -3333,6 +3357,57 @@ module mangalore_lq_tb;
     $display("[%0d] reg_rst_n swept over 14 handshake cycles, %0d accesses abandoned", cycle, reg_abandoned);
   endtask
 
+  // A CTRL read abandoned by reg_rst_n in reg_clk cycles 2 to 6, at four clk phases
+  // reg_rst_n falls with reg_req, in the cycles in which the core side has done the read and its
+  // acknowledge is on the way back, and is held for its minimum length.
+  task automatic sweep_ack_on_register_resets();
+    for (int step = 0; step < 4; step++) begin
+      if (step > 0) begin
+        reg_shift = clk_period * 0.3;
+        repeat (2)
+          @(posedge reg_clk);
+      end
+      for (int at = 2; at <= 6; at++) begin
+        string what;
+        real point;
+        logic [31:0] pattern;
+        what = $sformatf("reg_rst_n in cycle %0d of a CTRL read, phase step %0d", at, step);
+        point = reg_period * (0.1 + 0.2 * ((at + step) % 5));
+
+        // Raise the read in reg_clk cycle 0
+        @(negedge reg_clk);
+        reg_we = 1'b0;
+        reg_addr = REG_CTRL;
+        reg_wdata = '0;
+        reg_req = 1'b1;
+
+        // Assert reg_rst_n and drop reg_req in cycle at
+        repeat (at)
+          @(posedge reg_clk);
+        #(point);
+        reg_rst_n = 1'b0;
+        reg_req = 1'b0;
+        ack_quiet_edges = 0;
+        ack_quiet_what = what;
+        #(0.01);
+        if (reg_ack)
+          fail($sformatf("%s: reg_ack still high after reg_rst_n fell", what));
+        ack_quiet = 1;
+        repeat (REG_RST_CYCLES)
+          @(posedge reg_clk);
+        #(point);
+        reg_rst_n = 1'b1;
+
+        // Write and read back CTRL from the first cycle after release
+        pattern = 32'((at + step) % 8);
+        reg_write(REG_CTRL, pattern);
+        reg_expect(REG_CTRL, pattern, what);
+      end
+    end
+    reg_write(REG_CTRL, 32'h7);
+    $display("[%0d] reg_ack stayed low after reg_rst_n on a CTRL read in cycles 2 to 6, at four phases", cycle);
+  endtask
+
   // rst_n at each reg_clk cycle of a register access
   task automatic sweep_core_resets_on_register();
     logic [31:0] value;
@@ -3480,6 +3555,7 @@ module mangalore_lq_tb;
     quiesce("after all resets");
 
     sweep_register_resets();
+    sweep_ack_on_register_resets();
     sweep_core_resets_on_register();
     sweep_tap_resets();
     resets_in_test_mode();
@@ -3492,6 +3568,134 @@ module mangalore_lq_tb;
 
   logic [149:0] diag_expected = '0;
   bit fault_planted = 0;
+
+  // Wait for the store-set clear and 100 cycles more, then read MBIST_STATUS
+  task automatic mbist_status_after_clear(input string what, output logic [3:0] status);
+    logic [31:0] value;
+    logic [255:0] shifted;
+    fork
+      tap_ir(IR_MBIST_STATUS);
+      wait_open(what);
+    join
+    reg_read(REG_STATUS, value);
+    if (value[3:1] !== 3'b000)
+      fail($sformatf("%s: STATUS %08h after the store-set clear, expected no clear, no BIST closure and no BIST done",
+                     what, value));
+    run_cycles(100);
+    tap_dr(4, '0, shifted);
+    status = shifted[3:0];
+    if (phase != PHASE_OPEN)
+      fail($sformatf("%s: links closed", what));
+  endtask
+
+  // Update-DR of MBIST_CTRL with 1, update_at clk cycles after rst_n falls
+  // The 1 waits in Pause-DR, so that Update-DR comes exactly two tck cycles after the fork. With
+  // hold set rst_n stays low until the update (and the write of 0 with lower set) is over.
+  task automatic mbist_request_in_reset(input int update_at, input bit hold, input bit lower);
+    string what;
+    logic [3:0] status;
+    logic [255:0] shifted;
+    longint fall_cycle;
+    longint update_cycle;
+    longint release_cycle;
+    bit request_done;
+    bit ignored;
+    what = $sformatf("MBIST_CTRL raised %0d cycles after rst_n fell", update_at);
+    if (hold)
+      what = {what, ", in reset"};
+    if (lower)
+      what = {what, ", lowered in reset"};
+
+    // Shift the 1 and wait in Pause-DR
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+    tap_step(0, 0, ignored);
+    tap_step(1, 1, ignored);
+    tap_step(0, 0, ignored);
+    request_done = 0;
+    fork
+      begin
+        tap_step(1, 0, ignored);
+        tap_step(1, 0, ignored);
+        update_cycle = cycle;
+        tap_step(0, 0, ignored);
+        if (lower)
+          tap_dr(1, 256'h0, shifted);
+        request_done = 1;
+      end
+      begin
+        repeat (32 - update_at)
+          @(posedge clk);
+        #(clk_period * 0.4);
+        rst_n = 1'b0;
+        fall_cycle = cycle;
+        repeat (RST_CYCLES)
+          @(posedge clk);
+        if (hold) begin
+          wait (request_done);
+          repeat (8)
+            @(posedge clk);
+        end
+        #(clk_period * 0.4);
+        rst_n = 1'b1;
+        release_cycle = cycle;
+      end
+    join
+    $display("[%0d] %s: Update-DR in cycle %0d, rst_n released in cycle %0d", cycle, what, update_cycle - fall_cycle,
+             release_cycle - fall_cycle);
+
+    // Expect a refusal once the block is out of reset and the clear, with the links open
+    mbist_status_after_clear(what, status);
+    if (status !== 4'b1000)
+      fail($sformatf("%s: MBIST_STATUS %04b after the store-set clear, expected 1000 (refused)", what, status));
+    tap_ir(IR_MBIST_CTRL);
+  endtask
+
+  // Requests that meet rst_n or the store-set clear
+  task automatic mbist_requests_in_reset();
+    logic [3:0] status;
+    logic [255:0] shifted;
+    $display("[%0d] MBIST requests while rst_n is asserted or the store-set clear runs are refused", cycle);
+    tap_ir(IR_MBIST_CTRL);
+
+    // Raise and lower again in reset
+    mbist_request_in_reset(8, 1, 1);
+    mbist_request_in_reset(26, 1, 1);
+
+    // Raise around the release of a minimum-length reset
+    mbist_request_in_reset(20, 0, 0);
+    tap_dr(1, 256'h0, shifted);
+
+    // Raise in reset and hold high through the release
+    mbist_request_in_reset(4, 1, 0);
+    tap_dr(1, 256'h0, shifted);
+    mbist_request_in_reset(15, 1, 0);
+    tap_dr(1, 256'h0, shifted);
+
+    // Raise in the middle of the store-set clear
+    pulse_rst_n(RST_CYCLES);
+    run_cycles(60);
+    tap_dr(1, 256'h1, shifted);
+    if (phase != PHASE_CLEAR)
+      fail("MBIST request during the store-set clear: the clear ended before the request was seen");
+    mbist_status_after_clear("MBIST_CTRL raised during the store-set clear", status);
+    if (status !== 4'b1000)
+      fail($sformatf("MBIST_CTRL raised during the store-set clear: MBIST_STATUS %04b, expected 1000 (refused)", status));
+    tap_ir(IR_MBIST_CTRL);
+    tap_dr(1, 256'h0, shifted);
+
+    // Hold the level high across the next rst_n, which clears the refusal and makes no new request
+    mbist_request_in_reset(30, 1, 0);
+    $display("[%0d] MBIST_CTRL held at 1 across rst_n gives no new request", cycle);
+    pulse_rst_n(RST_CYCLES);
+    mbist_status_after_clear("MBIST_CTRL held at 1 across rst_n", status);
+    if (status !== 4'b0000)
+      fail($sformatf("MBIST_CTRL held at 1 across rst_n: MBIST_STATUS %04b, expected 0000", status));
+    tap_ir(IR_MBIST_CTRL);
+    tap_dr(1, 256'h0, shifted);
+    traffic_for(200);
+    quiesce("after MBIST requests in reset");
+  endtask
 
   task automatic test_mbist(input bit with_fault);
     logic [3:0] status;
@@ -3521,8 +3725,10 @@ module mangalore_lq_tb;
     if (status !== 4'b0000)
       fail($sformatf("MBIST_STATUS after reset %04b, expected 0000", status));
 
-    if (!with_fault)
+    if (!with_fault) begin
       tap_paused_scans();
+      mbist_requests_in_reset();
+    end
 
     // DR11: a request with loads live is refused and the block runs on
     traffic_random(1);
