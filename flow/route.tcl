@@ -132,9 +132,15 @@ if {!$is_partition} {
 # Route in detail
 # A few markers can stay next to a partition's edge after the last iteration.
 # The wires of their nets are then freed and the route is run again, twice
-# at most.
+# at most. The top stops after 16 iterations: in route-54 one marker stayed
+# from the 6th iteration to the 58th, whose single-threaded passes took up to
+# 30 minutes each, while freeing its net clears such a marker in minutes.
+set route_options {}
+if {!$is_partition} {
+  set route_options {-droute_end_iter 16}
+}
 for {set attempt 1} {1} {incr attempt} {
-  detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -verbose 1
+  detailed_route {*}$route_options -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -verbose 1
   set channel [open $build/route_drc.rpt]
   set report [read $channel]
   close $channel
