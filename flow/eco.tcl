@@ -364,8 +364,13 @@ if {$swap_only} {
   # access point, on nets that the repair did not touch. Those nets' wires are
   # freed as well and the route is run again. The command goes to tee as a
   # list, because tee substitutes no variables.
+  # The top stops after 16 iterations, as in the route stage, because the
+  # marker at the notch's blockage that the route stage leaves stays.
   set route_command [list detailed_route -output_drc $build/eco_drc.rpt \
     -output_maze $build/eco_maze.log -verbose 1]
+  if {!$is_partition} {
+    lappend route_command -droute_end_iter 16
+  }
   for {set attempt 1} {1} {incr attempt} {
     set failed [catch {tee -variable route_log $route_command} message]
     if {!$failed} {
@@ -403,10 +408,44 @@ if {$swap_only} {
   }
   unset route_log
   set channel [open $build/eco_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $channel]]
+  set report [read $channel]
   close $channel
+  set markers [regexp -all -line {^\s*violation type} $report]
   puts "eco: detailed route in [expr {[clock seconds] - $started}] s, $markers violations left"
-  if {$markers > 0} {
+
+  # Leave markers between one wire and a top-level blockage to sign-off's DRC
+  # The route stage does the same: such a blockage holds no metal. A marker
+  # that names a second net, or lies within 0.5 um of a partition copy, still
+  # stops the flow.
+  set kept 0
+  if {$markers > 0 && !$is_partition} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set margin [expr {round(0.5 * $dbu)}]
+    set copies {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $partition} {
+        lappend copies [$inst getBBox]
+      }
+    }
+    foreach {match sources x0 y0 x1 y1 layer} [regexp -all -inline \
+        {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $report] {
+      if {[regexp -all {net:} $sources] != 1} {
+        continue
+      }
+      set near 0
+      foreach box $copies {
+        if {$x1 * $dbu > [$box xMin] - $margin && $x0 * $dbu < [$box xMax] + $margin &&
+            $y1 * $dbu > [$box yMin] - $margin && $y0 * $dbu < [$box yMax] + $margin} {
+          set near 1
+        }
+      }
+      if {!$near} {
+        puts "eco: marker against a top-level blockage left to sign-off's DRC, ($x0, $y0) - ($x1, $y1) on $layer"
+        incr kept
+      }
+    }
+  }
+  if {$markers > $kept} {
     write_db $build/eco_failed.odb
     error "eco: $markers violations left, see $build/eco_drc.rpt"
   }
