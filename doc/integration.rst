@@ -507,7 +507,7 @@ each partition.
    * - 0 to 7
      - 7 to 0
      - top (``mangalore_lq``)
-     - 272 or 273
+     - 273
    * - 8 to 13
      - 13 to 8
      - ``u_bank0``
@@ -525,10 +525,9 @@ each partition.
      - ``u_bank3``
      - 540
 
-The lengths are those of run place-48, with 2,182 scan flops at the top and
-3,240 in each partition. In run route-52 the chains of each level were
-within 0.00% (partition) and 0.37% (top) of each other, against the
-specification's 3%.
+The lengths are those of run route-54c, with 2,184 scan flops at the top and
+3,240 in each partition, and the chains of each level were
+within 0.00% of each other, against the specification's 3%.
 
 Each partition chain opens with a lockup latch (``DLLx1_ASAP7_75t_L``,
 transparent while its clock is low) between ``scan_in`` and its first flop,
@@ -702,15 +701,16 @@ These figures rest on models that are not final:
 Open items
 ----------
 
-Both levels are signed off. Run route-53, ``make signoff`` from a clean
-checkout of release 1.0, ends ``SIGNOFF PASS lq_bank`` and ``SIGNOFF PASS
-mangalore_lq``, and both release bars on its databases end ``SIGNOFF PASS``
-(28 checks for the partition, 29 for the top). It rebuilt route-52's
-databases byte for byte, so every figure on this page that names route-52
-is route-53's as well.
-Setup is +13.1 ps in the partition and +54.8 ps at the top at SS, hold +4.0
-and +9.3 ps at FF, and flat timing across the hierarchy passes (+26.7 ps
-setup in ``func`` at SS, +6.6 ps hold at FF). These items are left open and
+The partition is signed off (run route-54, ``SIGNOFF PASS lq_bank``). The
+top is not: in run route-54c its sign-off passed every check but the
+routing check, which counts one Metal Spacing marker on M5 between a wire
+end and the routing blockage over the notch, at (168.58, 97.90). Until that
+is closed, keep the data TLB's own metal one M5 spacing away from the
+notch's south edge near x = 168.6 um. Flat timing across the hierarchy
+passes on route-54c (+25.3 ps setup in ``func`` at SS, +2.0 ps hold at FF).
+The figures on this page that name route-52 are those of the design before
+the repairs of the register-port reset and the BIST request, and of its
+layout. These items are left open and
 do not affect the figures above:
 
 .. list-table:: Open items

@@ -446,7 +446,7 @@ timing of the crossings rests on the flat timing run.
 Level             Chains  Flops per chain
 ================  ======  ===============
 ``lq_bank``       6       540
-``mangalore_lq``  8       272 or 273
+``mangalore_lq``  8       273
 ================  ======  ===============
 
 Clock gates use ``ICGx1_ASAP7_75t_R`` through ``lq_clock_gate``, with the test

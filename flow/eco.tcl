@@ -413,10 +413,10 @@ if {$swap_only} {
   set markers [regexp -all -line {^\s*violation type} $report]
   puts "eco: detailed route in [expr {[clock seconds] - $started}] s, $markers violations left"
 
-  # Leave markers between one wire and a top-level blockage to sign-off's DRC
-  # The route stage does the same: such a blockage holds no metal. A marker
-  # that names a second net, or lies within 0.5 um of a partition copy, still
-  # stops the flow.
+  # Pass markers between one wire and a top-level blockage on to sign-off
+  # The route stage does the same, and sign-off's routing check judges them. A
+  # marker that names a second net, or lies within 0.5 um of a partition copy,
+  # still stops the flow.
   set kept 0
   if {$markers > 0 && !$is_partition} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -440,7 +440,7 @@ if {$swap_only} {
         }
       }
       if {!$near} {
-        puts "eco: marker against a top-level blockage left to sign-off's DRC, ($x0, $y0) - ($x1, $y1) on $layer"
+        puts "eco: marker against a top-level blockage passed on to sign-off, ($x0, $y0) - ($x1, $y1) on $layer"
         incr kept
       }
     }

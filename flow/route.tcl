@@ -162,12 +162,13 @@ for {set attempt 1} {1} {incr attempt} {
   }
   puts "route: wires of [dict size $freed] nets with markers freed, routing again"
 }
-# Leave markers between one wire and a top-level blockage to sign-off's DRC
+# Pass markers between one wire and a top-level blockage on to sign-off
 # In route-54 a vertical M5 wire ended 0.069 um below the notch's blockage at
 # (161.28, 97.90), and the router kept that marker through every pass. The
-# blockage holds no metal, so the layout has no spacing error there. A marker
-# that names a second net, or lies within 0.5 um of a partition copy, whose
-# obstructions are metal, still stops the flow.
+# stage names each such marker in its log, and sign-off's routing check
+# judges it, since the block beside the notch will have its own metal at that
+# edge. A marker that names a second net, or lies within 0.5 um of a
+# partition copy, still stops the flow.
 set kept 0
 if {$markers > 0 && !$is_partition} {
   set margin [expr {round(0.5 * $dbu)}]
@@ -190,7 +191,7 @@ if {$markers > 0 && !$is_partition} {
       }
     }
     if {!$near} {
-      puts "route: marker against a top-level blockage left to sign-off's DRC, ($x0, $y0) - ($x1, $y1) on $layer"
+      puts "route: marker against a top-level blockage passed on to sign-off, ($x0, $y0) - ($x1, $y1) on $layer"
       incr kept
     }
   }

@@ -56,3 +56,11 @@ reached. The record of each run is beside this page.
    "release-53", "8cfb353", "both", "release bars on route-53's databases (PASS at both levels), make handoff", "+13.1 and +54.8", "0", "+4.0 and +9.3 (FF)", "0", "0", "3,872 and 2,331", "release-1.0"
    "tbcheck", "f0ac170", "both", "bench, coverage and mutant checks of the wider bench", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release-1.0"
    "head-53", "f0ac170", "both", "release bars on route-53's databases with the wider bench (PASS at both levels)", "+13.1 and +54.8", "0", "+4.0 and +9.3 (FF)", "0", "0", "3,872 and 2,331", "release-1.0"
+   "tb-21", "efe06cf", "mangalore_lq", "bench on release 1.0's RTL (FAIL in resets and mbist, as intended) and on the repaired RTL (PASS), mutants and coverage", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "reset-repairs"
+   "v1", "6b7b2fb and the view and crossing changes", "both", "placement, early checks and crossings on the placed levels", "+38.3 (top, scan_en to bank 0, ideal clocks)", "0", "n/a", "n/a", "n/a", "n/a", "reset-repairs"
+   "ci-21", "efe06cf", "both", "make ci in a fresh clone, 11 passed", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "reset-repairs"
+   "route-54", "5aa146c, sign-off from efe06cf", "lq_bank", "ECO and GDS, whole sign-off run (PASS)", "+9.1 (func), 0.0 in shift at the lockup latches", "0", "+2.6 (FF), +6.3 (SS)", "0", "0", "3,871", "reset-repairs"
+   "route-54", "5aa146c", "mangalore_lq", "detailed route, stopped with one marker at the notch's blockage", "+15.7 (GRT)", "0", "+6.2 (FF, GRT)", "0", "1 router marker", "n/a", "reset-repairs"
+   "route-54b", "95114bb", "mangalore_lq", "detailed route at 16 iterations, stopped", "+15.7 (GRT)", "0", "+6.2 (FF, GRT)", "0", "2 router markers", "n/a", "reset-repairs"
+   "route-54c", "15efd8a, ECO stage from 57bc96f", "mangalore_lq", "ECO and GDS, whole sign-off run (FAIL on the routing check alone)", "+50.9 (flow, after the ECO)", "0", "+7.1 (FF), +13.8 (SS), flow", "0", "1 router marker, DRC 0", "n/a", "reset-repairs"
+   "targets-54c", "57bc96f", "both", "flat timing and project checks; ir_levels not run (sign-off reports not ready)", "+25.3 (flat, func)", "0", "+2.0 (FF, flat)", "n/a", "n/a", "n/a", "reset-repairs"

@@ -1,0 +1,212 @@
+Register-port reset, BIST request in reset and scan_en timing
+=============================================================
+
+Release 1.0 had two faults in the RTL and one budget that no run timed. This
+record covers their repair, the bench cases that show the faults, the trials
+before the layout run, and run route-54, which built and signed off both
+levels with the repairs.
+
+Faults
+------
+
+``reg_ack`` rose for one ``reg_clk`` cycle while ``reg_rst_n`` was asserted.
+``reg_rst_n`` reaches ``lq_regs`` through its synchronizer and the
+``port_rst_n`` register, so the port's registers cleared at the fourth or
+fifth ``reg_clk`` edge after the pin fell. An acknowledge that returned
+before then set ``reg_ack`` for an access that the reset had abandoned,
+with ``reg_req`` already low.
+
+A rise of ``MBIST_CTRL`` while ``rst_n`` was asserted was neither started nor
+refused. The request synchronizer and its edge register were held at 1 in
+reset, so the rise made no edge, and nothing kept it. ``MBIST_STATUS`` then
+read 0 for ever, and a test program that polls for done or refused waits
+without end.
+
+``scan_en`` and ``test_mode`` have 8 ns against the 10 ns shift clock, but
+both were held by case analysis in every mode, the flow set a false path
+from ``scan_en``, and the partitions' timing views had no arc on
+``scan_en``. No run measured the path from the pin to the 3,240 scan flops
+and 57 clock gates of each partition and the top's own.
+
+Repairs
+-------
+
+* ``reg_ack`` is now a flop with an asynchronous clear, ``port_clear_n =
+  reg_rst_n & (test_mode | port_rst_n)``, which falls with the pin and rises
+  with the synchronized reset. The handshake, the access fields and
+  ``reg_rdata`` stay on the synchronized reset. The access fields now load
+  only as an access starts, so they never change while the ``clk`` side may
+  sample them. ASAP7 has no scan flop with an asynchronous clear, so the
+  flop is left out of the chains, like the TAP's.
+* The request synchronizer and its edge register run through ``rst_n``. A
+  rise during reset sets a record, which the controller refuses in the first
+  cycle after the reset. A level that stays high across the reset makes no
+  edge. The TAP's Test-Logic-Reset flag crosses into ``clk`` and clears the
+  record, so that it has a known value after power-up.
+* ``shift`` leaves ``scan_en`` and ``test_mode`` free at the top and
+  ``scan_en`` free in the partition. In ``shift`` the ``clk`` to ``reg_clk``
+  and ``clk`` to ``tck`` bounds start at ``clk``'s registers, so that
+  ``test_mode`` is timed against the shift clock. The flow's functional
+  sessions time ``scan_en`` against eight functional periods (one shift
+  cycle) and repair the hold of ``test_mode``. The partition's views are
+  written with ``scan_en`` released, so they carry its arcs. The crossing
+  list names ``test_mode`` as static in ``shift``, the new crossing of the
+  Test-Logic-Reset flag and the asynchronous clear of ``reg_ack``.
+
+Bench cases (run tb-21)
+-----------------------
+
+Both cases sit in the existing runs. Each was run on release 1.0's RTL with
+the new bench and on the repaired RTL (``signoff run --only bench``, RTL
+only):
+
+.. csv-table::
+   :header: "Run", "Release 1.0 RTL", "Repaired RTL"
+
+   "resets (seeds 21 and 56)", "FAIL, 20 errors each", "PASS"
+   "mbist", "FAIL, 5 errors", "PASS"
+   "the other eight runs", "PASS", "PASS"
+
+On release 1.0 every one of the 20 ``reg_rst_n`` trials failed, for example::
+
+    BENCH FAIL: cycle 7190: reg_rst_n in cycle 2 of a CTRL read, phase step 0: reg_ack rose at reg_clk edge 3 after reg_rst_n fell, with reg_req low and reg_rst_n 0
+
+and the five requests inside the reset read::
+
+    BENCH FAIL: cycle 6338: MBIST_CTRL raised 8 cycles after rst_n fell, in reset, lowered in reset: MBIST_STATUS 0000 after the store-set clear, expected 1000 (refused)
+
+The requests at the release, during the store-set clear, and the level left
+high across a later reset passed on both. In the same run, mutants 30 of 30
+and control mutants 18 of 20 were caught, and coverage was 99.45% of lines
+and 99.53% of branches. The control survivors are ``lq_mbist_ctrl.sv:263``
+(``phase == RUN`` stuck at 1 in ``bist_write``) and ``lq_bank_ctrl.sv:59``
+(``index_dead``); neither was chased.
+
+Trials before the layout run (run v1)
+-------------------------------------
+
+Both levels were placed with the repairs (``make place-bank``, ``make
+place-top BANK_VIEWS_FROM=place``). The early sign-off checks passed at both
+levels. The crossing check, run on the placed databases, first failed in
+``shift``::
+
+    fail unlisted/shift: 25 crossings with no [[crossing]] entry: test_mode (clk) to u_regs.reg_ack (reg_clk), test_mode (clk) to u_tap.tdo (tck).
+    fail synchroniser/u_regs.cross_req*: in mode shift, ... logic between stage 1 ... takes core_rst_n
+
+and passed (23 of 23 and 8 of 8 items) after ``test_mode`` was listed as
+static in ``shift`` and the two resets as the synchronizers' clears. The
+first views had no arc on ``scan_en``, which led to the view change above.
+With ideal clocks the placed top reached bank 0's ``scan_en`` pin with 38.3
+ps to spare in ``shift``, bank 3's with 592.4 ps.
+
+The four-state check passed (17 checks), and ``make ci`` in a fresh clone of
+efe06cf ended ``11 passed, 0 failed`` (run ci-21).
+
+Route-54, 54b and 54c
+---------------------
+
+Run route-54 is ``make signoff THREADS=10 SIGNOFF_BANK_JOBS=3
+SIGNOFF_JOBS=8`` from a clean clone of 5aa146c. Commits 6152dcb, 3e60cf0 and
+efe06cf (crossing list, documents and bench, no input of any flow stage) were
+pulled into the clone while the partition was routed, before any sign-off
+step ran. The partition was built to GDS in 2,292 s and signed off::
+
+    SIGNOFF PASS lq_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The top's detailed route did not converge. One marker stayed from the 6th
+iteration to the 64th, and the single-threaded passes of the late iterations
+took up to 30 minutes each. The first pass ended after 7,628 s with::
+
+    violation type: Metal Spacing
+        srcs: obstruction: ... net:net5070
+        bbox = (161.2800, 97.8990) - (161.3040, 97.9680) on Layer M5
+
+``net5070`` joins two placement buffers across the central channel, and the
+marker lies between the end of one of its vertical M5 wires and the routing
+blockage over the notch, whose south edge is at y = 97.968 um. The blockage
+holds no metal. The flow freed the net and routed again, and the second pass
+kept two markers through its first 15 iterations. The run was stopped.
+
+Run route-54b, from 95114bb, stopped the top's detailed route after 16
+iterations. It reached the same marker (the same counts after every
+iteration up to the 16th), and its second pass again began with two
+markers, so it was stopped as well. Commit 15efd8a then lets a marker between one wire and
+a top-level blockage through to sign-off's DRC, and run route-54c is that
+flow. Both trials reused route-54's databases up to the top's clock tree:
+the partition's route signature was brought up to the new route script by
+hand, because the partition takes the default iterations and its result
+does not change (it ended with no marker after the 6th iteration).
+
+Run route-54c is ``make signoff THREADS=10 SIGNOFF_BANK_JOBS=3
+SIGNOFF_JOBS=8`` in a clone of 15efd8a with route-54's databases up to the
+top's clock tree. Commit 57bc96f, which gives the ECO stage's detailed route
+the same iteration limit and blockage rule, was pulled in while the top was
+routed, before the ECO stage began. The top's route stage took 5,035 s in
+three passes of 16 iterations and left one marker, reported three times, to
+sign-off's DRC::
+
+    route: detailed route in 2599 s, 1 violations left
+    route: detailed route in 3825 s, 2 violations left
+    route: detailed route in 5034 s, 3 violations left
+    route: marker against a top-level blockage left to sign-off's DRC, (168.5760, 97.8990) - (168.6000, 97.9680) on M5
+
+The ECO stage repaired hold with 102 buffers and sized two drivers for slew,
+and its detailed route left the same marker. The flow's own timing after
+the ECO (extracted, SS and FF)::
+
+    timing: eco setup slow wns 50.9 ps tns 0.0 ps violations 0
+    timing: eco hold slow wns 13.8 ps tns 0.0 ps violations 0
+    timing: eco hold fast wns 7.1 ps tns 0.0 ps violations 0
+    signoff: flow-top passed in 6556 s
+
+The top's sign-off (pending list of 5aa146c, which was empty) passed every
+check that had ended when this record was written, apart from one::
+
+    FAIL  routing      5 of 6 items passed, 470 s
+            fail rules/Metal_Spacing/M5: 1 in .../routing/violations.txt: net5070 and obstruction: ...
+
+DRC (KLayout) and LVS passed, as did slack (96 items, every mode at SS and
+FF), clocks (44), electrical, crossings (23), equivalence, the bench (16
+items), gate simulation (22 items, the full BIST program among them),
+coverage, power and IR. The marker is listed in ``signoff/pending``. The
+block that fills the notch will have its own metal at the notch's edge, so
+the marker is a real spacing risk at the chip level, not a fault of the
+check.
+
+The project's own checks ran on route-54c's databases in a copy of its
+build: scan shift through the partition's six chains (12 checks) and all 32
+chains (64 checks), the four-state check (17 checks), and the target
+scripts. SLVT 11.3% partition, 6.6% top, 10.7% chip; partition utilization
+52.3% at the start and 58.1% final; widest gap 12.000 um; chains within
+0.00% at both levels, 273 flops in each top chain; flat timing::
+
+    flat: func     slow         25.3        0.0      0       11.3        0.0      0       133.9
+    flat: func     fast        280.2        0.0      0        2.0        0.0      0        97.7
+    flat: shift    slow          0.0        0.0      0       11.3        0.0      0       133.9
+    flat: shift    fast          0.0        0.0      0        2.0        0.0      0        97.7
+    PASS flat_timing: worst setup 0.0 ps (shift slow), worst hold 2.0 ps (func fast), 8 of 8 sessions (at least 0 ps)
+
+The drop of both levels at 1.25 times the workload (``ir_levels``) did not
+run, because it reads the sign-off reports, which were not complete then.
+The partition's ``scan_en`` in ``shift`` has +181.0 ps of setup at SS and
++18.4 ps of hold at FF (own timing session on sign-off's parasitics of
+route-54).
+
+Not done
+--------
+
+* The marker at the notch. A keep-out on M5 along the notch's south edge, so
+  that no wire end stops within spacing of it, is the next trial.
+* ``make signoff`` did not run in one go: route-54 and 54b were stopped in
+  the top's detailed route, and route-54c reused their databases up to the
+  top's clock tree with the partition's route signature brought up by hand.
+* ``reg_rdata`` is cleared through the synchronizer, so it may change while
+  ``reg_rst_n`` is asserted; the interface says so, and ``reg_ack`` is low
+  throughout.
+* ``reg_ack``'s flop has an asynchronous clear and no scan twin, so it is
+  not scanned.
+* The new bench cases ran on the RTL in tb-21 and in the sign-off benches of
+  route-54 and 54c. Which runs sign-off's gate simulation (22 items, passed)
+  takes on the final netlists was not read.
+* No new hand-off views were written from route-54c, and release 1.0 was not
+  followed by a new release.
