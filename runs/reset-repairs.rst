@@ -159,8 +159,15 @@ the ECO (extracted, SS and FF)::
     timing: eco hold fast wns 7.1 ps tns 0.0 ps violations 0
     signoff: flow-top passed in 6556 s
 
-The top's sign-off (pending list of 5aa146c, which was empty) passed every
-check that had ended when this record was written, apart from one::
+The top's sign-off (pending list of 5aa146c, which was empty) ended::
+
+    SIGNOFF FAIL mangalore_lq (not signed off): 27 passed; failed: routing; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+with setup +56.1 ps at SS in func, capture and mbist and +43.2 ps in shift,
+hold +7.1 ps at FF and +11.3 ps at SS, port registers 55.8 ps off the mean,
+clock slew 47.4 ps, static drop VDD 1.107% and VSS 1.067%, cell area 2,329
+um2, mutants 100% and 90.0% control, coverage 99.45% and 99.53%. The one
+failure is::
 
     FAIL  routing      5 of 6 items passed, 470 s
             fail rules/Metal_Spacing/M5: 1 in .../routing/violations.txt: net5070 and obstruction: ...
@@ -168,7 +175,7 @@ check that had ended when this record was written, apart from one::
 DRC (KLayout) and LVS passed, as did slack (96 items, every mode at SS and
 FF), clocks (44), electrical, crossings (23), equivalence, the bench (16
 items), gate simulation (22 items, the full BIST program among them),
-coverage, power and IR. The marker is listed in ``signoff/pending``. The
+coverage, mutants, power and IR. The marker is listed in ``signoff/pending``. The
 block that fills the notch will have its own metal at the notch's edge, so
 the marker is a real spacing risk at the chip level, not a fault of the
 check.

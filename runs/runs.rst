@@ -62,5 +62,5 @@ reached. The record of each run is beside this page.
    "route-54", "5aa146c, sign-off from efe06cf", "lq_bank", "ECO and GDS, whole sign-off run (PASS)", "+9.1 (func), 0.0 in shift at the lockup latches", "0", "+2.6 (FF), +6.3 (SS)", "0", "0", "3,871", "reset-repairs"
    "route-54", "5aa146c", "mangalore_lq", "detailed route, stopped with one marker at the notch's blockage", "+15.7 (GRT)", "0", "+6.2 (FF, GRT)", "0", "1 router marker", "n/a", "reset-repairs"
    "route-54b", "95114bb", "mangalore_lq", "detailed route at 16 iterations, stopped", "+15.7 (GRT)", "0", "+6.2 (FF, GRT)", "0", "2 router markers", "n/a", "reset-repairs"
-   "route-54c", "15efd8a, ECO stage from 57bc96f", "mangalore_lq", "ECO and GDS, whole sign-off run (FAIL on the routing check alone)", "+50.9 (flow, after the ECO)", "0", "+7.1 (FF), +13.8 (SS), flow", "0", "1 router marker, DRC 0", "n/a", "reset-repairs"
+   "route-54c", "15efd8a, ECO stage from 57bc96f", "mangalore_lq", "ECO and GDS, whole sign-off run (FAIL on the routing check alone)", "+43.2 (shift), +56.1 (func)", "0", "+7.1 (FF), +11.3 (SS)", "0", "1 router marker, DRC 0", "2,329", "reset-repairs"
    "targets-54c", "57bc96f", "both", "flat timing and project checks; ir_levels not run (sign-off reports not ready)", "+25.3 (flat, func)", "0", "+2.0 (FF, flat)", "n/a", "n/a", "n/a", "reset-repairs"
