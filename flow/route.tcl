@@ -83,6 +83,40 @@ if {!$is_partition} {
   puts "route: $edge_strips M7 strips along the partitions' side edges"
 }
 
+# Keep signal wires off the notch's two die edges
+# The router takes the die outline for a boundary that it checks but does not
+# plan around. In route-54 and route-54c an M6 wire ran on the last track
+# below the notch's south edge (y = 97.872 um) and dropped to M5 there; the
+# M5 end of that via lay 0.069 um below the edge, one Metal Spacing marker
+# that no pass repaired. A strip of routing blockage, 0.2 um deep on every
+# signal layer inside both notch edges, takes those tracks away, and the
+# router keeps spacing to a blockage as it does to any fixed shape. No pin
+# lies on these edges and no cell in the 1.08 um margin beside them.
+if {!$is_partition} {
+  set side [[[ord::get_db] findMaster $partition] getWidth]
+  set channel [expr {round($channel_width * $dbu)}]
+  set die [$block getDieArea]
+  set notch_x [expr {([$die xMax] - [$die xMin]) / 2}]
+  set notch_y [expr {$side + $channel}]
+  if {[$die xMax] != 3 * $side + 4 * $channel || [$die yMax] != 2 * $side + 2 * $channel} {
+    error "route: die [$die xMax] x [$die yMax] is not the notched outline of the floorplan"
+  }
+  set depth [expr {round(0.2 * $dbu)}]
+  set notch_strips 0
+  for {set level [[$tech findLayer $min_routing_layer] getRoutingLevel]} \
+      {$level <= [[$tech findLayer $max_routing_layer] getRoutingLevel]} {incr level} {
+    set layer [$tech findRoutingLayer $level]
+    odb::dbObstruction_create $block $layer \
+      [expr {$notch_x - $depth}] [expr {$notch_y - $depth}] [$die xMax] $notch_y
+    odb::dbObstruction_create $block $layer \
+      [expr {$notch_x - $depth}] $notch_y $notch_x [$die yMax]
+    incr notch_strips 2
+  }
+  puts [format "route: %d strips along the notch's edges from (%.3f, %.3f), %.3f um deep" \
+    $notch_strips [expr {double($notch_x) / $dbu}] [expr {double($notch_y) / $dbu}] \
+    [expr {double($depth) / $dbu}]]
+}
+
 # Show the global router the partition's routing view
 if {!$is_partition} {
   source [file dirname [info script]]/routing_view.tcl
