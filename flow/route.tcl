@@ -83,15 +83,16 @@ if {!$is_partition} {
   puts "route: $edge_strips M7 strips along the partitions' side edges"
 }
 
-# Keep signal wires off the notch's two die edges
-# The router takes the die outline for a boundary that it checks but does not
-# plan around. In route-54 and route-54c an M6 wire ran on the last track
-# below the notch's south edge (y = 97.872 um) and dropped to M5 there; the
-# M5 end of that via lay 0.069 um below the edge, one Metal Spacing marker
-# that no pass repaired. A strip of routing blockage, 0.2 um deep on every
-# signal layer inside both notch edges, takes those tracks away, and the
-# router keeps spacing to a blockage as it does to any fixed shape. No pin
-# lies on these edges and no cell in the 1.08 um margin beside them.
+# Keep the last tracks along the notch's edges free
+# The router checks the die outline and blockages but does not plan a via's
+# enclosure against them. In route-54 and route-54c an M6 wire on the last
+# track below the notch's south edge dropped to M5, and the via's M5 end lay
+# 0.069 um below the edge. With a 0.2 um blockage on every layer (route-55),
+# an M4 wire on the last track below the blockage dropped to M3 and the M3
+# end lay 0.014 um from the M3 blockage. Both markers stayed through every
+# pass. Wires parallel to an edge are blocked here, on the layers that run
+# along it, and the layers that run into the edge are left open, so that a
+# via on the last free track ends at least 0.2 um from the edge.
 if {!$is_partition} {
   set side [[[ord::get_db] findMaster $partition] getWidth]
   set channel [expr {round($channel_width * $dbu)}]
@@ -102,19 +103,22 @@ if {!$is_partition} {
     error "route: die [$die xMax] x [$die yMax] is not the notched outline of the floorplan"
   }
   set depth [expr {round(0.2 * $dbu)}]
-  set notch_strips 0
+  set notch_strips {}
   for {set level [[$tech findLayer $min_routing_layer] getRoutingLevel]} \
       {$level <= [[$tech findLayer $max_routing_layer] getRoutingLevel]} {incr level} {
     set layer [$tech findRoutingLayer $level]
-    odb::dbObstruction_create $block $layer \
-      [expr {$notch_x - $depth}] [expr {$notch_y - $depth}] [$die xMax] $notch_y
-    odb::dbObstruction_create $block $layer \
-      [expr {$notch_x - $depth}] $notch_y $notch_x [$die yMax]
-    incr notch_strips 2
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      odb::dbObstruction_create $block $layer \
+        $notch_x [expr {$notch_y - $depth}] [$die xMax] $notch_y
+    } else {
+      odb::dbObstruction_create $block $layer \
+        [expr {$notch_x - $depth}] $notch_y $notch_x [$die yMax]
+    }
+    lappend notch_strips [$layer getName]
   }
-  puts [format "route: %d strips along the notch's edges from (%.3f, %.3f), %.3f um deep" \
-    $notch_strips [expr {double($notch_x) / $dbu}] [expr {double($notch_y) / $dbu}] \
-    [expr {double($depth) / $dbu}]]
+  puts [format "route: notch edges from (%.3f, %.3f) blocked %.3f um deep on %s" \
+    [expr {double($notch_x) / $dbu}] [expr {double($notch_y) / $dbu}] \
+    [expr {double($depth) / $dbu}] [join $notch_strips {, }]]
 }
 
 # Show the global router the partition's routing view
