@@ -364,8 +364,7 @@ if {$swap_only} {
   # access point, on nets that the repair did not touch. Those nets' wires are
   # freed as well and the route is run again. The command goes to tee as a
   # list, because tee substitutes no variables.
-  # The top stops after 16 iterations, as in the route stage, because the
-  # marker at the notch's blockage that the route stage leaves stays.
+  # The top stops after 16 iterations, as in the route stage.
   set route_command [list detailed_route -output_drc $build/eco_drc.rpt \
     -output_maze $build/eco_maze.log -verbose 1]
   if {!$is_partition} {

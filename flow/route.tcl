@@ -84,15 +84,11 @@ if {!$is_partition} {
 }
 
 # Keep the last tracks along the notch's edges free
-# The router checks the die outline and blockages but does not plan a via's
-# enclosure against them. In route-54 and route-54c an M6 wire on the last
-# track below the notch's south edge dropped to M5, and the via's M5 end lay
-# 0.069 um below the edge. With a 0.2 um blockage on every layer (route-55),
-# an M4 wire on the last track below the blockage dropped to M3 and the M3
-# end lay 0.014 um from the M3 blockage. Both markers stayed through every
-# pass. Wires parallel to an edge are blocked here, on the layers that run
-# along it, and the layers that run into the edge are left open, so that a
-# via on the last free track ends at least 0.2 um from the edge.
+# The router keeps a wire clear of the die outline and of blockages, but not
+# the far end of its via's enclosure on the next layer, and such markers at
+# the notch stayed through every pass. Each edge is blocked 0.2 um deep on
+# the layers that run along it only, so that a via on the last free track
+# ends at least 0.2 um from the edge on the layers that run into it.
 if {!$is_partition} {
   set side [[[ord::get_db] findMaster $partition] getWidth]
   set channel [expr {round($channel_width * $dbu)}]
@@ -168,11 +164,10 @@ if {!$is_partition} {
 }
 
 # Route in detail
-# A few markers can stay next to a partition's edge after the last iteration.
-# The wires of their nets are then freed and the route is run again, twice
-# at most. The top stops after 16 iterations: in route-54 one marker stayed
-# from the 6th iteration to the 58th, whose single-threaded passes took up to
-# 30 minutes each, while freeing its net clears such a marker in minutes.
+# A few markers can stay after the last iteration. The wires of their nets
+# are then freed and the route is run again, twice at most. The top stops
+# after 16 iterations, because its late iterations run on one thread and a
+# marker that stays past the 16th has stayed to the 64th.
 set route_options {}
 if {!$is_partition} {
   set route_options {-droute_end_iter 16}
@@ -187,55 +182,22 @@ for {set attempt 1} {1} {incr attempt} {
   if {$markers == 0 || $attempt > 2} {
     break
   }
-  # Take the clock tree's spacing rule off a clock net that a marker names
-  # In route-56 the root net of reg_clk, held to twice the M2 spacing, passed
-  # an M2 pin stub of a 36-load net in the register block at the single
-  # spacing, and three passes that rerouted both nets kept the marker. The
-  # wires then stand as routed, and sign-off judges the clock's slew and skew.
   set freed {}
-  set relaxed {}
-  foreach {match sources} [regexp -all -inline {srcs:([^\n]*)} $report] {
-    set nets {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
-      set net [$block findNet [string map {\\ {}} $name]]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend nets $net
-      }
-    }
-    set ruled {}
-    foreach net $nets {
-      if {[$net getNonDefaultRule] ne "NULL"} {
-        lappend ruled $net
-      }
-    }
-    if {[llength $ruled] > 0} {
-      foreach net $ruled {
-        $net setNonDefaultRule NULL
-        dict set relaxed [$net getName] 1
-      }
-      continue
-    }
-    foreach net $nets {
-      if {[$net getWire] ne "NULL" && ![dict exists $freed [$net getName]]} {
-        odb::dbWire_destroy [$net getWire]
-        dict set freed [$net getName] 1
-      }
+  foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $freed $name]} {
+      odb::dbWire_destroy [$net getWire]
+      dict set freed $name 1
     }
   }
-  if {[dict size $freed] == 0 && [dict size $relaxed] == 0} {
+  if {[dict size $freed] == 0} {
     break
-  }
-  if {[dict size $relaxed] > 0} {
-    puts "route: non-default rule taken off [join [dict keys $relaxed] {, }]"
   }
   puts "route: wires of [dict size $freed] nets with markers freed, routing again"
 }
 # Pass markers between one wire and a top-level blockage on to sign-off
-# In route-54 a vertical M5 wire ended 0.069 um below the notch's blockage at
-# (161.28, 97.90), and the router kept that marker through every pass. The
-# stage names each such marker in its log, and sign-off's routing check
-# judges it, since the block beside the notch will have its own metal at that
-# edge. A marker that names a second net, or lies within 0.5 um of a
+# The stage names each such marker in its log, and sign-off's routing check
+# judges it. A marker that names a second net, or lies within 0.5 um of a
 # partition copy, still stops the flow.
 set kept 0
 if {$markers > 0 && !$is_partition} {
