@@ -10,8 +10,8 @@ must be replayed to the reorder buffer (ROB). You place it as one hard block,
 
 Each measured figure on this page names the run that made it, as the Runs
 page names it. A figure read from a flow script or a constraint file is a set
-figure and is marked as such. The block is signed off at both levels (see
-Open items).
+figure and is marked as such. The partition is signed off and the top is
+not (see Open items).
 
 Outline
 -------
@@ -701,13 +701,18 @@ These figures rest on models that are not final:
 Open items
 ----------
 
-The partition is signed off (run route-54, ``SIGNOFF PASS lq_bank``). The
-top is not: in run route-54c its sign-off passed every check but the
-routing check, which counts one Metal Spacing marker on M5 between a wire
-end and the routing blockage over the notch, at (168.58, 97.90). Until that
-is closed, keep the data TLB's own metal one M5 spacing away from the
-notch's south edge near x = 168.6 um. Flat timing across the hierarchy
-passes on route-54c (+25.3 ps setup in ``func`` at SS, +2.0 ps hold at FF).
+The partition is signed off (runs route-54 to 56, ``SIGNOFF PASS lq_bank``
+with the same figures). The top is not. In run route-54c its sign-off
+passed every check but the routing check, which counts one Metal Spacing
+marker on M5 between a via's end and the notch's south edge, at (168.58,
+97.90). That is the top's last layout, so keep the data TLB's own metal one
+M5 spacing away from the notch's south edge near x = 168.6 um. The current
+flow keeps the top's signal wires 0.2 um from the notch's edges on the
+layers that run along each edge (M2, M4 and M6 along the south edge, M3, M5
+and M7 along the west edge), but its detailed route stops on another marker,
+in the register block (run route-56b), so it has given no layout yet. Flat
+timing across the hierarchy passes on route-54c (+25.3 ps setup in ``func``
+at SS, +2.0 ps hold at FF).
 The figures on this page that name route-52 are those of the design before
 the repairs of the register-port reset and the BIST request, and of its
 layout. These items are left open and

@@ -3,8 +3,10 @@ Register-port reset, BIST request in reset and scan_en timing
 
 Release 1.0 had two faults in the RTL and one budget that no run timed. This
 record covers their repair, the bench cases that show the faults, the trials
-before the layout run, and run route-54, which built and signed off both
-levels with the repairs.
+before the layout runs, and the layout runs route-54 to 56b. They signed off
+the partition with the repairs. The top's last sign-off failed on one
+routing marker at the notch, whose fix in turn left the top's detailed
+route with another marker in the register block.
 
 Faults
 ------
@@ -199,21 +201,109 @@ The partition's ``scan_en`` in ``shift`` has +181.0 ps of setup at SS and
 +18.4 ps of hold at FF (own timing session on sign-off's parasitics of
 route-54).
 
+The notch's edges and a clock rule (runs route-55 to 56b)
+---------------------------------------------------------
+
+The marker of route-54c lay between the M5 end of a via and the notch's
+south edge. ``net5070`` ran east on M6 along the last track below the edge
+(y = 97.872 um) and dropped to M4 at x = 168.588 um, and the via's M5
+enclosure ended 0.069 um below the edge. The wire itself kept its spacing.
+The router had kept that marker through 64 iterations.
+
+Run route-55 is ``make signoff THREADS=10`` from a clean clone of a8fc587,
+which blocks every signal layer 0.2 um deep along both notch edges. The
+partition was built in 2,497 s and signed off with route-54's figures
+(``SIGNOFF PASS lq_bank``, 27 passed). The top's first detailed pass ended
+with one marker after 1,380 s, and the second pass, with that net freed,
+ended with two on M3::
+
+    violation type: Metal Spacing
+        srcs: obstruction: ... net:net6160
+        bbox = (157.1040, 97.7540) - (157.1220, 97.7680) on Layer M3
+
+This is the same fault one layer lower: an M4 wire on the last free track
+below the new blockage dropped to M3, and the via's M3 end lay 0.014 um from
+the M3 blockage. The run was stopped in its third pass. Commit f19b45f
+therefore blocks each edge only on the layers that run along it (M2, M4 and
+M6 along the south edge, M3, M5 and M7 along the west edge), so that a via on
+the last free track ends 0.2 um from the edge on the layers that run into
+it.
+
+Run route-55b ran the route stage of f19b45f alone on route-55's clock-tree
+database, with 10 threads on five cores. No marker came near the notch. The
+first pass ended after 4,060 s, and the second after 5,388 s, each with one
+marker in the register block by the east pins::
+
+    violation type: Metal Spacing
+        srcs: net:net4843 net:clknet_0_reg_clk
+        bbox = (300.7390, 45.4860) - (300.7940, 45.5040) on Layer M2
+
+``clknet_0_reg_clk`` is the root net of ``reg_clk``'s tree, which the tree
+builder holds to twice the spacing (36 nm on M2). ``net4843`` drives 36
+gates in the register block, and its M2 pin stub at one of them stood at the
+single spacing (18 nm) from the clock wire. Freeing both nets brought the
+marker back.
+
+Run route-56 is ``make signoff THREADS=10`` from a clean clone of f19b45f.
+The partition was built in 2,709 s and signed off with the same figures
+(``SIGNOFF PASS lq_bank``, 27 passed, setup +9.1 ps at SS, hold +2.6 ps at
+FF, static drop VDD 0.235%). The top's first detailed pass reproduced
+route-55b iteration for iteration (5,463, 828, 551, 63 and 41 markers after
+the first five iterations, one after the 13th) and ended after 2,439 s with
+the same marker. The run was stopped in its second pass.
+
+Commit ac6de67 made the route stage's retry take the tree's spacing rule
+off a clock net that a remaining marker names, and leave its wires as
+routed. Run route-56b continued route-56's clone at ac6de67. The change
+touched only the top's retry, and the partition ended its first pass with no
+marker, so the partition's route signature was brought up to the new script
+by hand and its databases and sign-off were kept. The top's route stage ran
+again from its clock-tree database::
+
+    route: detailed route in 2308 s, 1 violations left
+    route: non-default rule taken off clknet_0_reg_clk
+    route: detailed route in 3055 s, 2 violations left
+    route: wires of 2 nets with markers freed, routing again
+    route: detailed route in 3740 s, 2 violations left
+    Error: route.tcl, 270 route: 2 violations left, see build/mangalore_lq/route_drc.rpt
+
+Both markers are the one above, reported twice. With the rule off, the
+single spacing of the wires as routed still broke the rule, so the clock's
+spacing rule is not the cause, and the retry step was taken out again. The
+route stage stopped, and the top has no database past global routing from
+this flow.
+
+The database that the stage left (``route_failed.odb``) was read. The
+clock's root net has no M2 within 3 um of the marker. Its M4 wire runs right
+over it at y = 45.468 um, from x = 297.837 to 301.329 um. The M2 shapes at
+the marker are two pin-access vias of one AO21 cell, ``_13545_``: pin A2 on
+``net4843`` at (300.753, 45.477) with an M2 wire that ends there, and pin B
+on ``_09780_`` at (300.807, 45.513). Which rule the router applies there
+(the end-of-line rule of M2 is the likeliest) and why it names the clock
+net were not found. Moving that cell by one site, or holding the top's
+clock nets off M2 in the register block, are the next trials.
+
+No marker came near the notch in route-55b, route-56 or route-56b: every
+marker of their passes is the one above.
+
 Not done
 --------
 
-* The marker at the notch. A keep-out on M5 along the notch's south edge, so
-  that no wire end stops within spacing of it, is the next trial.
-* ``make signoff`` did not run in one go: route-54 and 54b were stopped in
-  the top's detailed route, and route-54c reused their databases up to the
-  top's clock tree with the partition's route signature brought up by hand.
+* The top is not built past global routing with the current flow. Its
+  detailed route stops on one M2 Metal Spacing marker at (300.739, 45.486)
+  in the register block (route-56b). The top's last GDS and sign-off are
+  route-54c's, from the flow before the notch's blockages.
+* ``make signoff`` did not run to the end in one go. Route-55 and route-56
+  did, from clean clones, up to the top's detailed route. Route-54c and
+  route-56b reused earlier databases with the partition's route signature
+  brought up by hand.
 * ``reg_rdata`` is cleared through the synchronizer, so it may change while
-  ``reg_rst_n`` is asserted; the interface says so, and ``reg_ack`` is low
+  ``reg_rst_n`` is asserted. The interface says so, and ``reg_ack`` is low
   throughout.
 * ``reg_ack``'s flop has an asynchronous clear and no scan twin, so it is
   not scanned.
 * The new bench cases ran on the RTL in tb-21 and in the sign-off benches of
-  route-54 and 54c. Which runs sign-off's gate simulation (22 items, passed)
-  takes on the final netlists was not read.
-* No new hand-off views were written from route-54c, and release 1.0 was not
+  route-54 and 54c. Which runs sign-off's gate simulation (22 items,
+  passed) takes on the final netlists was not read.
+* No new hand-off views were written after route-53, and release 1.0 was not
   followed by a new release.

@@ -64,3 +64,10 @@ reached. The record of each run is beside this page.
    "route-54b", "95114bb", "mangalore_lq", "detailed route at 16 iterations, stopped", "+15.7 (GRT)", "0", "+6.2 (FF, GRT)", "0", "2 router markers", "n/a", "reset-repairs"
    "route-54c", "15efd8a, ECO stage from 57bc96f", "mangalore_lq", "ECO and GDS, whole sign-off run (FAIL on the routing check alone)", "+43.2 (shift), +56.1 (func)", "0", "+7.1 (FF), +11.3 (SS)", "0", "1 router marker, DRC 0", "2,329", "reset-repairs"
    "targets-54c", "57bc96f", "both", "flat timing and project checks; ir_levels not run (sign-off reports not ready)", "+25.3 (flat, func)", "0", "+2.0 (FF, flat)", "n/a", "n/a", "n/a", "reset-repairs"
+   "route-55", "a8fc587", "lq_bank", "ECO and GDS, whole sign-off run (PASS)", "+9.1 (func), 0.0 in shift at the lockup latches", "0", "+2.6 (FF), +6.3 (SS)", "0", "0", "3,871", "reset-repairs"
+   "route-55", "a8fc587", "mangalore_lq", "detailed route, stopped with two markers at the new notch blockage", "+20.8 (GRT)", "0", "+5.5 (FF, GRT)", "0", "2 router markers", "n/a", "reset-repairs"
+   "route-55b", "f19b45f, route stage alone on route-55's clock tree", "mangalore_lq", "detailed route, stopped in its third pass", "+7.1 (GRT)", "0", "+9.1 (FF, GRT)", "0", "1 router marker (register block)", "n/a", "reset-repairs"
+   "route-56", "f19b45f", "lq_bank", "ECO and GDS, whole sign-off run (PASS)", "+9.1 (func), 0.0 in shift at the lockup latches", "0", "+2.6 (FF), +6.3 (SS)", "0", "0", "3,871", "reset-repairs"
+   "route-56", "f19b45f", "mangalore_lq", "detailed route, stopped in its second pass", "+7.1 (GRT)", "0", "+9.1 (FF, GRT)", "0", "1 router marker (register block)", "n/a", "reset-repairs"
+   "route-56b", "ac6de67, route-56's databases", "mangalore_lq", "detailed route, three passes, stage failed", "+7.1 (GRT)", "0", "+9.1 (FF, GRT)", "0", "2 router markers (one marker, reported twice)", "n/a", "reset-repairs"
+   "ci-22", "ac6de67", "both", "make ci in a fresh clone, 11 passed", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "reset-repairs"
