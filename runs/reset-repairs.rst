@@ -283,8 +283,25 @@ on ``_09780_`` at (300.807, 45.513). Which rule the router applies there
 net were not found. Moving that cell by one site, or holding the top's
 clock nets off M2 in the register block, are the next trials.
 
-No marker came near the notch in route-55b, route-56 or route-56b: every
+No marker came near the notch in route-55b, 56, 56b or 56c: every
 marker of their passes is the one above.
+
+Two trials then freed more nets at the marker: the nets that it names and
+the signal nets of every cell within 0.5 um of it, 22 nets here, among them
+``_09780_`` on the AO21's pin B. The code was not committed. On route-56b's
+``route_failed.odb`` (five threads, 16 iterations) the marker was cleared::
+
+    retry: detailed route in 2151 s
+    retry: markers 0
+
+In run route-56c, the route stage with that retry in route-56's clone (ten
+threads, from the clock-tree database), the first pass ended as before
+(2,193 s, one marker), and the second pass, with the 22 nets freed, ended
+after 2,867 s with the same marker. The third pass kept it too,
+and the stage failed after 3,562 s. Freeing the cell's nets cleared the
+marker only from the state that three passes had left, so it is no fix, and
+a different access to the AO21's pins (the cell moved by one site, or the
+top's clock nets held off M2 there) is still to be tried.
 
 Not done
 --------

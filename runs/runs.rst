@@ -71,3 +71,5 @@ reached. The record of each run is beside this page.
    "route-56", "f19b45f", "mangalore_lq", "detailed route, stopped in its second pass", "+7.1 (GRT)", "0", "+9.1 (FF, GRT)", "0", "1 router marker (register block)", "n/a", "reset-repairs"
    "route-56b", "ac6de67, route-56's databases", "mangalore_lq", "detailed route, three passes, stage failed", "+7.1 (GRT)", "0", "+9.1 (FF, GRT)", "0", "2 router markers (one marker, reported twice)", "n/a", "reset-repairs"
    "ci-22", "ac6de67", "both", "make ci in a fresh clone, 11 passed", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "reset-repairs"
+   "retry-56b", "df3db42 and a wider retry, not committed", "mangalore_lq", "detailed route of route-56b's failed database with 22 nets freed at the marker", "n/a", "n/a", "n/a", "n/a", "0", "n/a", "reset-repairs"
+   "route-56c", "df3db42 and a wider retry, not committed", "mangalore_lq", "detailed route, three passes, stage failed", "+7.1 (GRT)", "0", "+9.1 (FF, GRT)", "0", "1 router marker (register block)", "n/a", "reset-repairs"
