@@ -60,13 +60,16 @@ module lq_regs
   logic                     cross_req;
   logic                     cross_ack;
   logic                     ack_seen;
+  logic                     ack_q;
   logic                     start;
   logic [REG_DATA_BITS-1:0] core_rdata;
 
-  assign start = req_q && !cross_req && !reg_ack && !ack_seen;
+  assign start = req_q && !cross_req && !ack_q && !ack_seen;
 
-  // The access fields load only as an access starts, so they are stable while the core side
-  // samples them, also when reg_rst_n abandons the access.
+  // The access fields load with the request, at the edge that first sees reg_req high, and hold
+  // until the request toward the core has fallen. An access that starts therefore carries the
+  // fields that came with its request, even when reg_rst_n falls and the requester changes the
+  // pins before the start, and the fields are stable while the core side samples them.
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       req_q <= 1'b0;
@@ -75,7 +78,7 @@ module lq_regs
       wdata_q <= '0;
     end else begin
       req_q <= reg_req;
-      if (start) begin
+      if (!req_q && !cross_req) begin
         we_q <= reg_we;
         addr_q <= reg_addr;
         wdata_q <= reg_wdata;
@@ -105,17 +108,34 @@ module lq_regs
     end
   end
 
-  // Drop the acknowledge as soon as reg_rst_n falls
-  // reg_clear_n falls with the pin and rises with the synchronized reset, so an acknowledge that
-  // returns for an abandoned access never reaches reg_ack.
+  // Acknowledge on the synchronized reset, and copy it to reg_ack, which reg_rst_n clears at once
+  // The handshake runs on ack_q, which is cleared with the rest of the port, so an acknowledged
+  // access is not started again while the reset passes the synchronizer. reg_ack takes the same
+  // next value but is cleared by reg_clear_n, which falls with the pin and rises with the
+  // synchronized reset, after ack_q is clear. reg_ack is therefore low from the pin's fall to the
+  // release, and an acknowledge for an abandoned access never reaches it.
+  logic ack_next;
+
+  always_comb begin
+    if (!reg_rst_n)
+      ack_next = 1'b0;
+    else if (cross_req && ack_seen)
+      ack_next = 1'b1;
+    else if (ack_q && !req_q)
+      ack_next = 1'b0;
+    else
+      ack_next = ack_q;
+  end
+
+  always_ff @(posedge reg_clk) begin
+    ack_q <= ack_next;
+  end
+
   always_ff @(posedge reg_clk or negedge reg_clear_n) begin
-    if (!reg_clear_n) begin
+    if (!reg_clear_n)
       reg_ack <= 1'b0;
-    end else if (cross_req && ack_seen) begin
-      reg_ack <= 1'b1;
-    end else if (reg_ack && !req_q) begin
-      reg_ack <= 1'b0;
-    end
+    else
+      reg_ack <= ack_next;
   end
 
   // Take the access on the core side
