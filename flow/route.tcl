@@ -195,6 +195,11 @@ for {set attempt 1} {1} {incr attempt} {
   }
   puts "route: wires of [dict size $freed] nets with markers freed, routing again"
 }
+# Move the cells under markers that stay at the top, and route again
+if {$markers > 0 && !$is_partition} {
+  source [file dirname [info script]]/route_repair.tcl
+}
+
 # Pass markers between one wire and a top-level blockage on to sign-off
 # The stage names each such marker in its log, and sign-off's routing check
 # judges it. A marker that names a second net, or lies within 0.5 um of a

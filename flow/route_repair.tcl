@@ -1,0 +1,129 @@
+# Move the standard cells under the markers that detailed routing left, and route again
+# Sourced by route.tcl at the top when markers stay after the retries that free
+# their nets' wires. A marker between two pin-access vias of one cell stays
+# however often its nets are rerouted, because the router picks a cell's access
+# points from the cell's offset to the track grid. Each cell that overlaps a
+# marker moves by one or two sites along its row to a free place, which gives
+# it other access points, and every net on it is routed again. Two rounds at
+# most. It uses block, report, markers, route_options and build from route.tcl
+# and leaves report and markers updated.
+
+# Cells of the core that overlap a box, widened by a margin
+proc cells_near_box {block x0 y0 x1 y1 margin} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] > $x0 - $margin && [$box xMin] < $x1 + $margin &&
+        [$box yMax] > $y0 - $margin && [$box yMin] < $y1 + $margin} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Whether a box lies inside a row and clear of every other instance and placement blockage
+proc place_is_free {block inst x0 y0 x1 y1} {
+  set in_row 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x0 >= [$box xMin] && $x1 <= [$box xMax] && $y0 >= [$box yMin] && $y1 <= [$box yMax]} {
+      set in_row 1
+      break
+    }
+  }
+  if {!$in_row} {
+    return 0
+  }
+  foreach other [$block getInsts] {
+    if {$other eq $inst} {
+      continue
+    }
+    set box [$other getBBox]
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      return 0
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Move the cells at each marker and free the wires of their nets and of the marker's nets
+proc move_cells_at_markers {block report} {
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set margin [expr {round(0.02 * $dbu)}]
+  set moved {}
+  set nets {}
+  foreach {match sources x0 y0 x1 y1 layer} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)} $report] {
+    foreach {all name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet [string map {\\ {}} $name]]
+      if {$net ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+    foreach inst [cells_near_box $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] $margin] {
+      if {[dict exists $moved [$inst getName]]} {
+        continue
+      }
+      set site [[$inst getMaster] getSite]
+      if {$site eq "NULL"} {
+        continue
+      }
+      set step [$site getWidth]
+      set box [$inst getBBox]
+      lassign [$inst getLocation] x y
+      foreach sites {1 -1 2 -2} {
+        set shift [expr {$sites * $step}]
+        if {[place_is_free $block $inst [expr {[$box xMin] + $shift}] [$box yMin] \
+            [expr {[$box xMax] + $shift}] [$box yMax]]} {
+          $inst setLocation [expr {$x + $shift}] $y
+          dict set moved [$inst getName] $sites
+          puts [format "route: %s (%s) moved by %d sites, at marker (%s, %s) - (%s, %s) on %s" \
+            [$inst getName] [[$inst getMaster] getName] $sites $x0 $y0 $x1 $y1 $layer]
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+              dict set nets [$net getName] $net
+            }
+          }
+          break
+        }
+      }
+    }
+  }
+  if {[dict size $moved] == 0} {
+    return 0
+  }
+  check_placement -verbose
+  set freed 0
+  dict for {name net} $nets {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  puts "route: [dict size $moved] cells moved at markers, wires of $freed nets freed"
+  return [dict size $moved]
+}
+
+for {set round 1} {$round <= 2 && $markers > 0} {incr round} {
+  if {[move_cells_at_markers $block $report] == 0} {
+    break
+  }
+  detailed_route {*}$route_options -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -verbose 1
+  set channel [open $build/route_drc.rpt]
+  set report [read $channel]
+  close $channel
+  set markers [regexp -all -line {^\s*violation type} $report]
+  puts "route: detailed route after moving cells in [expr {[clock seconds] - $started}] s, $markers violations left"
+}
