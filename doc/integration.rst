@@ -353,8 +353,9 @@ budgets).
      - 4 ``reg_clk`` cycles
      - The register port's side of the handshake and its output registers.
        ``reg_ack`` falls with the pin, and the rest clears through the
-       synchronizer. An access in flight is abandoned and gets no
-       ``reg_ack``.
+       synchronizer. No access starts after the pin falls, but one whose
+       request the port saw at the edge before. An access in flight is
+       abandoned and gets no ``reg_ack``.
    * - ``trst_n``
      - east
      - 2 ``tck`` cycles

@@ -38,7 +38,7 @@ Clocks and resets
    * - ``reg_rst_n``
      - reset, active low
      - held for at least 4 ``reg_clk`` cycles
-     - Register port reset. Clears ``reg_ack`` at once, and the rest of the port through a two-flop synchronizer in ``reg_clk``.
+     - Register port reset. Clears ``reg_ack`` at once, and the rest of the port through a two-flop synchronizer in ``reg_clk``. No access starts after the pin falls, but one whose request the port saw at the edge before.
    * - ``trst_n``
      - reset, active low
      - held for at least 2 ``tck`` cycles
@@ -66,7 +66,12 @@ Each reset acts on its own domain alone:
   until release. The request toward the core, the access fields and
   ``reg_rdata`` are cleared through the synchronizer at the fourth or fifth
   ``reg_clk`` edge after the pin falls (the second with ``test_mode`` high),
-  so ``reg_rdata`` may change meanwhile. An access in flight is abandoned and
+  so ``reg_rdata`` may change meanwhile. No access starts after the pin
+  falls, except one whose ``reg_req`` the port first saw at the last
+  ``reg_clk`` edge before the fall: it starts at the next edge with the
+  fields that came with its request. An acknowledged access is not carried
+  out again, and the fields that the requester drives while ``reg_req`` is
+  low are never taken. An access in flight is abandoned and
   no ``reg_ack`` is given for it. A write in flight may or may not have taken
   effect. The requester is in the same reset domain and holds ``reg_req`` low
   while ``reg_rst_n`` is asserted. The queue runs on unaffected. A new request
@@ -491,8 +496,9 @@ Register port (east edge, ``reg_clk``, 2 ns)
 
 The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
 ``reg_wdata`` stable, waits for ``reg_ack``, lowers ``reg_req``, and waits for
-``reg_ack`` to fall before the next request. The access is carried out in the
-``clk`` domain between the rise of ``reg_req`` and the rise of ``reg_ack``.
+``reg_ack`` to fall before the next request. The port takes the fields at the
+``reg_clk`` edge that first sees ``reg_req`` high. The access is carried out in
+the ``clk`` domain between the rise of ``reg_req`` and the rise of ``reg_ack``.
 
 .. list-table:: Registers
    :header-rows: 1

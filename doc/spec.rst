@@ -335,10 +335,11 @@ buffer among them.
 
 Apart from the resets, two groups of signals cross between clocks, and each
 crosses through ``lq_sync`` (two flops per bit) on its control alone. The
-register port uses a four-phase request/acknowledge handshake. The requester holds ``reg_we``,
-``reg_addr`` and ``reg_wdata`` stable from the rise of ``reg_req`` until
-``reg_ack`` rises, so the ``clk`` side captures them without a synchronizer
-once it has seen the synchronized request. The ``clk`` side holds the read data
+register port uses a four-phase request/acknowledge handshake. The port loads ``reg_we``,
+``reg_addr`` and ``reg_wdata`` at the ``reg_clk`` edge that first sees
+``reg_req`` and holds them until its request toward the ``clk`` side has
+fallen, so the ``clk`` side captures them without a synchronizer once it has
+seen the synchronized request. The ``clk`` side holds the read data
 stable in the same way until the request falls. The TAP starts the BIST
 controller with a level from its ``MBIST_CTRL`` register, whose rising edge the
 controller sees after ``lq_sync``. The controller's status flops return through
@@ -373,7 +374,9 @@ enough for these reasons.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - Assertion clears ``reg_ack`` at once and the request toward the
-       ``clk`` side at the fourth or fifth ``reg_clk`` edge. An access that
+       ``clk`` side at the fourth or fifth ``reg_clk`` edge. No access starts
+       after the pin falls, but one whose request the port saw at the edge
+       before, with that request's fields. An access that
        the reset abandons must have returned to idle on the ``clk`` side
        before a new request starts. The ``clk`` side sees the request fall
        within three ``clk`` cycles (3.75 ns, under one ``reg_clk`` cycle) and
@@ -429,7 +432,8 @@ by about 3.5 ns. At the head it holds the incoming bit for the half cycle that
 protects hold against the upstream chain. The TAP's flops are not scanned,
 and the TAP stays in reset while ``test_mode`` is high. Nor is ``reg_ack``'s
 flop, because ``reg_rst_n`` clears it asynchronously and ASAP7 has no scan
-flop with an asynchronous clear.
+flop with an asynchronous clear. The handshake runs on a scanned copy of the
+acknowledge that the synchronized reset clears.
 
 While shifting, the tester drives ``clk`` and ``reg_clk`` from one 100 MHz
 shift clock, with both rising edges at the same time at the pins. The two

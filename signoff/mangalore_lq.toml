@@ -129,7 +129,7 @@ reason = "four-phase acknowledge from clk into reg_clk, cleared by the register 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.we_q*", "u_regs.addr_q*", "u_regs.wdata_q*"]
-reason = "access fields load only as an access starts and are sampled after the synchronized request"
+reason = "access fields load at the edge that first sees reg_req, hold until the request toward the core has fallen, and are sampled after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
