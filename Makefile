@@ -54,9 +54,9 @@ openroad_env = DESIGN=$(1) LEVEL_DIR=$(BUILD)/$(1) BUILD_DIR=$(BUILD) THREADS=$(
 
 abstract_env = $(call openroad_env,$(1)) CORNER=$(2) VIEW_DB=$(BUILD)/$(1)/$(BANK_VIEWS_FROM).odb
 
-# The top's route stage also moves the cells under markers that stay
-route_extra_lq_bank :=
-route_extra_mangalore_lq := flow/route_repair.tcl
+# The top's route and ECO stages also move the cells under markers that stay
+marker_repair_lq_bank :=
+marker_repair_mangalore_lq := flow/route_repair.tcl
 
 # The top's GDS takes in the partition's
 gds_lq_bank :=
@@ -77,8 +77,8 @@ $(BUILD)/$(2)/pdn.sig: $(COMMON) flow/pdn.tcl $(BUILD)/$(2)/floorplan.odb
 $(BUILD)/$(2)/place.sig: $(COMMON) flow/place.tcl $(BUILD)/$(2)/pdn.odb $(sdc_$(2))
 $(BUILD)/$(2)/abstract.sig: $(COMMON) flow/abstract.tcl $(BUILD)/$(2)/$(BANK_VIEWS_FROM).odb $(sdc_$(2))
 $(BUILD)/$(2)/cts.sig: $(COMMON) flow/cts.tcl $(BUILD)/$(2)/place.odb $(sdc_$(2))
-$(BUILD)/$(2)/route.sig: $(COMMON) flow/route.tcl flow/routing_view.tcl $(route_extra_$(2)) $(BUILD)/$(2)/cts.odb $(sdc_$(2))
-$(BUILD)/$(2)/eco.sig: $(COMMON) flow/eco.tcl flow/routing_view.tcl $(BUILD)/$(2)/route.odb $(sdc_$(2))
+$(BUILD)/$(2)/route.sig: $(COMMON) flow/route.tcl flow/routing_view.tcl $(marker_repair_$(2)) $(BUILD)/$(2)/cts.odb $(sdc_$(2))
+$(BUILD)/$(2)/eco.sig: $(COMMON) flow/eco.tcl flow/routing_view.tcl $(marker_repair_$(2)) $(BUILD)/$(2)/route.odb $(sdc_$(2))
 $(BUILD)/$(2)/finish.sig: $(COMMON) flow/finish.tcl flow/stream.py $(BUILD)/$(2)/eco.odb $(sdc_$(2)) $(gds_$(2))
 
 $(BUILD)/$(2)/synth.v: $(BUILD)/$(2)/synth.sig

@@ -412,6 +412,13 @@ if {$swap_only} {
   set markers [regexp -all -line {^\s*violation type} $report]
   puts "eco: detailed route in [expr {[clock seconds] - $started}] s, $markers violations left"
 
+  # Move the cells under markers that stay at the top, and route again
+  if {$markers > 0 && !$is_partition} {
+    set route_options {-droute_end_iter 16}
+    set repair_stage eco
+    source $flow_dir/route_repair.tcl
+  }
+
   # Pass markers between one wire and a top-level blockage on to sign-off
   # The route stage does the same, and sign-off's routing check judges them. A
   # marker that names a second net, or lies within 0.5 um of a partition copy,

@@ -1,12 +1,18 @@
 # Move the standard cells under the markers that detailed routing left, and route again
-# Sourced by route.tcl at the top when markers stay after the retries that free
-# their nets' wires. A marker between two pin-access vias of one cell stays
+# Sourced by the route and ECO stages at the top when markers stay after their
+# detailed route. A marker between two pin-access vias of one cell stays
 # however often its nets are rerouted, because the router picks a cell's access
 # points from the cell's offset to the track grid. Each cell that overlaps a
 # marker moves by one or two sites along its row to a free place, which gives
 # it other access points, and every net on it is routed again. Two rounds at
-# most. It uses block, report, markers, route_options and build from route.tcl
-# and leaves report and markers updated.
+# most. It uses block, report, markers, route_options, build, started and
+# repair_stage (eco, or route when unset, which names its reports) from the
+# stage that sources it, and leaves report and markers updated.
+
+# The route stage sets no repair_stage, and its reports are named route_*
+if {![info exists repair_stage]} {
+  set repair_stage route
+}
 
 # Cells of the core that overlap a box, widened by a margin
 proc cells_near_box {block x0 y0 x1 y1 margin} {
@@ -88,8 +94,8 @@ proc move_cells_at_markers {block report} {
             [expr {[$box xMax] + $shift}] [$box yMax]]} {
           $inst setLocation [expr {$x + $shift}] $y
           dict set moved [$inst getName] $sites
-          puts [format "route: %s (%s) moved by %d sites, at marker (%s, %s) - (%s, %s) on %s" \
-            [$inst getName] [[$inst getMaster] getName] $sites $x0 $y0 $x1 $y1 $layer]
+          puts [format "%s: %s (%s) moved by %d sites, at marker (%s, %s) - (%s, %s) on %s" \
+            $::repair_stage [$inst getName] [[$inst getMaster] getName] $sites $x0 $y0 $x1 $y1 $layer]
           foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
@@ -112,7 +118,7 @@ proc move_cells_at_markers {block report} {
       incr freed
     }
   }
-  puts "route: [dict size $moved] cells moved at markers, wires of $freed nets freed"
+  puts "$::repair_stage: [dict size $moved] cells moved at markers, wires of $freed nets freed"
   return [dict size $moved]
 }
 
@@ -120,10 +126,11 @@ for {set round 1} {$round <= 2 && $markers > 0} {incr round} {
   if {[move_cells_at_markers $block $report] == 0} {
     break
   }
-  detailed_route {*}$route_options -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -verbose 1
-  set channel [open $build/route_drc.rpt]
+  detailed_route {*}$route_options -output_drc $build/${repair_stage}_drc.rpt \
+    -output_maze $build/${repair_stage}_maze.log -verbose 1
+  set channel [open $build/${repair_stage}_drc.rpt]
   set report [read $channel]
   close $channel
   set markers [regexp -all -line {^\s*violation type} $report]
-  puts "route: detailed route after moving cells in [expr {[clock seconds] - $started}] s, $markers violations left"
+  puts "$repair_stage: detailed route after moving cells in [expr {[clock seconds] - $started}] s, $markers violations left"
 }
