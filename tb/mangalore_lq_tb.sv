@@ -3408,6 +3408,154 @@ module mangalore_lq_tb;
     $display("[%0d] reg_ack stayed low after reg_rst_n on a CTRL read in cycles 2 to 6, at four phases", cycle);
   endtask
 
+  // Assert reg_rst_n now with reg_req falling, and release it after its minimum length
+  // The requester is in reset, so it may drive any fields while reg_req is low.
+  task automatic reset_register_requester(input logic [31:0] data_in_reset, input real point, input string what);
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    reg_wdata = data_in_reset;
+    ack_quiet_edges = 0;
+    ack_quiet_what = what;
+    #(0.01);
+    if (reg_ack)
+      fail($sformatf("%s: reg_ack still high after reg_rst_n fell", what));
+    ack_quiet = 1;
+    repeat (REG_RST_CYCLES)
+      @(posedge reg_clk);
+    #(point);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // Write, then assert reg_rst_n hold edges after the edge that first samples reg_ack high
+  // reg_ack is sampled half a reg_clk cycle before each rising edge, as the requester's own flop
+  // sees it. The snoop counts at the rise of reg_req and at that sample bound a SNOOPS write.
+  task automatic write_then_reset(input logic [5:0] address, input logic [31:0] data,
+                                  input logic [31:0] data_in_reset, input int hold, input real point,
+                                  input string what, output longint snoops_at_request,
+                                  output longint snoops_at_ack);
+    int waited;
+
+    // Raise the write
+    @(negedge reg_clk);
+    reg_we = 1'b1;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    snoops_at_request = count_snoops;
+    snoops_at_ack = count_snoops;
+
+    // Wait for reg_ack
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (!reg_ack && waited < 4000);
+    if (!reg_ack) begin
+      fail($sformatf("%s: no reg_ack for the write", what));
+      reg_req = 1'b0;
+      return;
+    end
+    snoops_at_ack = count_snoops;
+
+    // Keep reg_req high through the sampling edge and hold edges more
+    repeat (hold + 1)
+      @(posedge reg_clk);
+    #(point);
+    if (!reg_ack)
+      fail($sformatf("%s: reg_ack fell while reg_req was high", what));
+    reset_register_requester(data_in_reset, point, what);
+  endtask
+
+  // A write acknowledged before reg_rst_n is carried out once, at 0 to 4 edges of hold and three phases
+  // The requester keeps reg_req high for a while after it samples reg_ack, then lowers it as reg_rst_n
+  // falls and, in reset, leaves a write of 0 on the pins. A CTRL write of 5 must read 5 after the
+  // release. A SNOOPS write of 0, with a snoop taken every clk cycle, must count every snoop taken
+  // after its reg_ack.
+  task automatic sweep_resets_after_register_ack();
+    for (int step = 0; step < 3; step++) begin
+      if (step > 0) begin
+        reg_shift = clk_period * 0.3;
+        repeat (2)
+          @(posedge reg_clk);
+      end
+      for (int hold = 0; hold <= 4; hold++) begin
+        string what;
+        real point;
+        longint since_request;
+        longint since_ack;
+        longint value;
+        point = reg_period * (0.1 + 0.2 * ((hold + step) % 5));
+
+        // CTRL written with 5, then 0 on the pins in reset
+        what = $sformatf("reg_rst_n %0d edges after the reg_ack of a CTRL write, phase step %0d", hold, step);
+        reg_write(REG_CTRL, 32'h7);
+        write_then_reset(REG_CTRL, 32'h5, 32'h0, hold, point, what, since_request, since_ack);
+        reg_expect(REG_CTRL, 32'h5, what);
+
+        // SNOOPS written with 0 while snoops flow
+        what = $sformatf("reg_rst_n %0d edges after the reg_ack of a SNOOPS write, phase step %0d", hold, step);
+        reg_write(REG_CTRL, 32'h7);
+        gen_snoops = 1;
+        gen_snoop_rate = 1000;
+        gen_true_snoop = 0;
+        gen_hot_snoop = 0;
+        run_cycles(8);
+        write_then_reset(REG_SNOOPS, 32'h0, 32'h0, hold, point, what, since_request, since_ack);
+        gen_snoops = 0;
+        run_cycles(8);
+        read_counter(REG_SNOOPS, value);
+        if (value < count_snoops - since_ack || value > count_snoops - since_request)
+          fail($sformatf("%s: SNOOPS reads %0d, expected %0d to %0d", what, value, count_snoops - since_ack,
+                         count_snoops - since_request));
+      end
+    end
+    reg_write(REG_CTRL, 32'h7);
+    $display("[%0d] acknowledged CTRL and SNOOPS writes kept across reg_rst_n after 0 to 4 edges of hold", cycle);
+  endtask
+
+  // A CTRL write first sampled at the last reg_clk edge before reg_rst_n, at three phases
+  // The requester raises a write of 3 shortly before that edge and, in reset, drives 0 on reg_wdata.
+  // The abandoned write may or may not take effect, so CTRL must read 6 or 3, and never 0.
+  task automatic sweep_resets_on_register_request();
+    for (int step = 0; step < 3; step++) begin
+      if (step > 0) begin
+        reg_shift = clk_period * 0.3;
+        repeat (2)
+          @(posedge reg_clk);
+      end
+      for (int offset = 0; offset < 9; offset++) begin
+        string what;
+        real rise;
+        real point;
+        logic [31:0] value;
+        rise = reg_period * (0.55 + 0.15 * (offset % 3));
+        point = reg_period * (0.1 + 0.4 * (offset / 3));
+        what = $sformatf("reg_rst_n %0.2f ns after the first edge of a CTRL write, raised %0.2f ns before it, phase step %0d",
+                         point, reg_period - rise, step);
+        reg_write(REG_CTRL, 32'h6);
+        reg_expect(REG_CTRL, 32'h6, what);
+
+        // Raise the write shortly before the edge
+        @(posedge reg_clk);
+        #(rise);
+        reg_we = 1'b1;
+        reg_addr = REG_CTRL;
+        reg_wdata = 32'h3;
+        reg_req = 1'b1;
+
+        // Assert reg_rst_n in the cycle after it
+        @(posedge reg_clk);
+        #(point);
+        reset_register_requester(32'h0, point, what);
+        reg_read(REG_CTRL, value);
+        if (value != 32'h6 && value != 32'h3)
+          fail($sformatf("%s: CTRL reads %08h, expected 00000006 or 00000003", what, value));
+      end
+    end
+    reg_write(REG_CTRL, 32'h7);
+    $display("[%0d] CTRL writes abandoned in their first reg_clk cycle left 6 or 3, at three phases", cycle);
+  endtask
+
   // rst_n at each reg_clk cycle of a register access
   task automatic sweep_core_resets_on_register();
     logic [31:0] value;
@@ -3556,6 +3704,8 @@ module mangalore_lq_tb;
 
     sweep_register_resets();
     sweep_ack_on_register_resets();
+    sweep_resets_after_register_ack();
+    sweep_resets_on_register_request();
     sweep_core_resets_on_register();
     sweep_tap_resets();
     resets_in_test_mode();
