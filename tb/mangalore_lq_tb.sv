@@ -3587,6 +3587,69 @@ module mangalore_lq_tb;
     $display("[%0d] rst_n swept over 12 register access cycles", cycle);
   endtask
 
+  // CTRL writes and reads raised during rst_n, with the release in each clk cycle of a reg_clk cycle
+  // rst_n is released 3 or 4 reg_clk cycles after the request, so the request waits for the core
+  // for one reg_clk cycle more at the longer hold, and the core side takes access fields held for
+  // an odd and for an even number of cycles. The write must read back its data after the release.
+  // The read must return the reset value 7 and leave CTRL at 7, although reg_wdata carries other data.
+  task automatic sweep_register_requests_in_core_reset();
+    for (int offset = 0; offset < 4; offset++) begin
+      for (int hold = 3; hold <= 4; hold++) begin
+        for (int write = 0; write <= 1; write++) begin
+          string kind;
+          string what;
+          logic [31:0] pattern;
+          logic [31:0] value;
+          bit done;
+          kind = write ? "write" : "read";
+          pattern = 32'(2 + (offset + hold + write) % 3);
+          what = $sformatf("CTRL %s raised in rst_n, released %0d reg_clk and %0d clk cycles later", kind, hold,
+                           offset);
+          reg_write(REG_CTRL, 32'h5);
+
+          // Assert rst_n two reg_clk cycles before the request, so that it has taken effect
+          @(posedge reg_clk);
+          @(posedge clk);
+          #(clk_period * 0.5);
+          rst_n = 1'b0;
+          repeat (2)
+            @(posedge reg_clk);
+
+          // Raise the access, and release rst_n hold reg_clk edges and offset clk cycles later
+          fork
+            reg_access(write, REG_CTRL, pattern, value, done);
+            begin
+              @(negedge reg_clk);
+              repeat (hold) begin
+                @(posedge reg_clk);
+                if (reg_ack)
+                  fail($sformatf("%s: reg_ack high while rst_n is asserted", what));
+              end
+              repeat (offset + 1)
+                @(posedge clk);
+              #(clk_period * 0.5);
+              rst_n = 1'b1;
+            end
+          join
+          if (!done)
+            fail($sformatf("%s: the access was never acknowledged", what));
+
+          // Read CTRL back
+          if (write) begin
+            reg_expect(REG_CTRL, pattern, what);
+          end else begin
+            if (value !== 32'h7)
+              fail($sformatf("%s: the read returned %08h, expected the reset value 00000007", what, value));
+            reg_expect(REG_CTRL, 32'h7, what);
+          end
+        end
+      end
+    end
+    reg_write(REG_CTRL, 32'h7);
+    wait_open("register accesses raised in rst_n");
+    $display("[%0d] CTRL writes and reads raised in rst_n carried out after releases in four clk cycles", cycle);
+  endtask
+
   // trst_n and rst_n at each tck cycle of a status read
   task automatic sweep_tap_resets();
     logic [31:0] value;
@@ -3707,6 +3770,7 @@ module mangalore_lq_tb;
     sweep_resets_after_register_ack();
     sweep_resets_on_register_request();
     sweep_core_resets_on_register();
+    sweep_register_requests_in_core_reset();
     sweep_tap_resets();
     resets_in_test_mode();
     traffic_for(300);
