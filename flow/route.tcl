@@ -88,10 +88,7 @@ if {!$is_partition} {
 # the far end of its via's enclosure on the next layer, and such markers at
 # the notch stayed through every pass. Each edge is blocked 0.2 um deep on
 # the layers that run along it only, so that a via on the last free track
-# ends at least 0.2 um from the edge on the layers that run into it. Each
-# strip takes the layer's minimum width as its design-rule width, since it is
-# a keep-out and not metal: at its drawn depth the layer's wide-metal spacing
-# would hold the wires beside it farther off than the notch needs.
+# ends at least 0.2 um from the edge on the layers that run into it.
 if {!$is_partition} {
   set side [[[ord::get_db] findMaster $partition] getWidth]
   set channel [expr {round($channel_width * $dbu)}]
@@ -107,13 +104,12 @@ if {!$is_partition} {
       {$level <= [[$tech findLayer $max_routing_layer] getRoutingLevel]} {incr level} {
     set layer [$tech findRoutingLayer $level]
     if {[$layer getDirection] eq "HORIZONTAL"} {
-      set strip [odb::dbObstruction_create $block $layer \
-        $notch_x [expr {$notch_y - $depth}] [$die xMax] $notch_y]
+      odb::dbObstruction_create $block $layer \
+        $notch_x [expr {$notch_y - $depth}] [$die xMax] $notch_y
     } else {
-      set strip [odb::dbObstruction_create $block $layer \
-        [expr {$notch_x - $depth}] $notch_y $notch_x [$die yMax]]
+      odb::dbObstruction_create $block $layer \
+        [expr {$notch_x - $depth}] $notch_y $notch_x [$die yMax]
     }
-    $strip setEffectiveWidth [$layer getWidth]
     lappend notch_strips [$layer getName]
   }
   puts [format "route: notch edges from (%.3f, %.3f) blocked %.3f um deep on %s" \
