@@ -702,7 +702,7 @@ These figures rest on models that are not final:
 Open items
 ----------
 
-The partition is signed off (runs route-54 to 56, ``SIGNOFF PASS lq_bank``
+The partition is signed off (runs route-54 to 57, ``SIGNOFF PASS lq_bank``
 with the same figures). The top is not. In run route-54c its sign-off
 passed every check but the routing check, which counts one Metal Spacing
 marker on M5 between a via's end and the notch's south edge, at (168.58,
@@ -710,13 +710,15 @@ marker on M5 between a via's end and the notch's south edge, at (168.58,
 M5 spacing away from the notch's south edge near x = 168.6 um. The current
 flow keeps the top's signal wires 0.2 um from the notch's edges on the
 layers that run along each edge (M2, M4 and M6 along the south edge, M3, M5
-and M7 along the west edge), but its detailed route stops on another marker,
-in the register block (run route-56b), so it has given no layout yet. Flat
+and M7 along the west edge), but its detailed route ends with three M4
+markers at the notch's southwest corner (runs route-57 and 58), so it has
+given no layout yet. Flat
 timing across the hierarchy passes on route-54c (+25.3 ps setup in ``func``
 at SS, +2.0 ps hold at FF).
 The figures on this page that name route-52 are those of the design before
 the repairs of the register-port reset and the BIST request, and of its
-layout. These items are left open and
+layout; those that name route-54c are of the design before the register
+port's second repair. These items are left open and
 do not affect the figures above:
 
 .. list-table:: Open items

@@ -2,11 +2,12 @@ Register-port reset, BIST request in reset and scan_en timing
 =============================================================
 
 Release 1.0 had two faults in the RTL and one budget that no run timed. This
-record covers their repair, the bench cases that show the faults, the trials
-before the layout runs, and the layout runs route-54 to 56b. They signed off
-the partition with the repairs. The top's last sign-off failed on one
-routing marker at the notch, whose fix in turn left the top's detailed
-route with another marker in the register block.
+record covers their repair, a second repair of the register port's reset,
+the bench cases that show the faults, the trials before the layout runs,
+and the layout runs route-54 to 58. They signed off the partition with the
+repairs. The top's last sign-off failed on one routing marker at the notch,
+and the top's detailed route with the repaired RTL ends with three markers
+at the notch's southwest corner.
 
 Faults
 ------
@@ -303,24 +304,161 @@ marker only from the state that three passes had left, so it is no fix, and
 a different access to the AO21's pins (the cell moved by one site, or the
 top's clock nets held off M2 there) is still to be tried.
 
+An acknowledged access started again (runs tb-26 to route-57)
+-------------------------------------------------------------
+
+The first repair above cleared ``reg_ack`` at the pin, but ``reg_ack`` also
+held the handshake's start off (``start = req_q && !cross_req && !reg_ack &&
+!ack_seen``) and fell on ``!req_q``, both on the synchronized reset. When a
+requester kept ``reg_req`` high for an edge or more after it saw
+``reg_ack`` and then lowered it with ``reg_rst_n``, ``req_q`` still held the
+high level, ``ack_seen`` had fallen and ``reg_ack`` was now clear, so
+``start`` was true at the first edge after the pin fell. The request toward
+the core rose again, the fields loaded from the pins, which the requester in
+reset may change, and the ``clk`` side carried out the access before the
+synchronized reset cleared the request. A ``CTRL`` write of 5 with 0 on the
+pins during the reset left ``CTRL`` at 0, and a write of 0 to ``SNOOPS`` was
+carried out a second time. Release 1.0 did not have this fault, since its
+``reg_ack`` stayed high until the synchronized reset.
+
+The same cause had a second place. The fields loaded as the access started,
+one edge after the port first saw ``reg_req``. A request first seen at the
+last edge before the pin fell therefore started at the next edge with the
+fields that the requester, already in reset, had put on the pins: a write
+nobody requested. Release 1.0 had this one too.
+
+Repair (commit 9409d4a):
+
+* The handshake runs on ``ack_q``, a scanned flop on the synchronized reset,
+  which drives ``start`` and falls on ``!req_q`` as ``reg_ack`` did in
+  release 1.0. ``reg_ack`` is a second flop with the same next value and the
+  asynchronous clear ``port_clear_n``, so it is low from the pin's fall to
+  the release. ``port_clear_n`` drives nothing else (read in the top's
+  synthesized netlist), and no other signal cleared at the pin feeds logic
+  on the synchronized reset, in ``func`` or with ``test_mode`` high.
+* The fields load at every edge at which the port has seen no request and
+  has no request up toward the core (``!req_q && !cross_req``), so they are
+  taken at the edge that first sees ``reg_req`` and held until the request
+  toward the core has fallen. They stay on the synchronized reset and do
+  not change at the pin's edge.
+
+The interface's ``reg_rst_n`` row and item, the specification's reset table
+and crossing text, the integration notes' reset table and the crossing
+entry of the fields say what the port now does (commit 59b5d39).
+
+Bench cases (run tb-26). Two sweeps were added to the ``resets`` runs
+(commit 6572c25): an acknowledged ``CTRL`` write of 5 and ``SNOOPS`` write of
+0 with ``reg_req`` kept high 0 to 4 edges after the sampled ``reg_ack``,
+then ``reg_rst_n`` with 0 on the pins, and a ``CTRL`` write of 3 first
+seen at the last edge before ``reg_rst_n`` with 0 driven in reset (``CTRL``
+must read 6 or 3). Each at three phase steps and two seeds. With the
+RTL before the repair (commit 4a51eb6) and the new bench, ``signoff run
+--only bench`` failed 14 of 16 items, both ``resets`` runs with 51 errors
+(24 of the first sweep at holds 1 to 4, 27 of the second), for example::
+
+    BENCH FAIL: cycle 9935: reg_rst_n 1 edges after the reg_ack of a CTRL write, phase step 0: register 00 reads 00000000, expected 00000005
+    BENCH FAIL: cycle 10071: reg_rst_n 1 edges after the reg_ack of a SNOOPS write, phase step 0: SNOOPS reads 12, expected 24 to 44
+    BENCH FAIL: cycle 13828: reg_rst_n 0.50 ns after the first edge of a CTRL write, raised 2.25 ns before it, phase step 0: CTRL reads 00000000, expected 00000006 or 00000003
+
+With the repaired RTL all 16 items pass. A hold of 0 edges passed on both.
+
+A better case for a surviving mutant (run tb-26b). In the mutation check of
+tb-26 (``signoff run --only bench,mutants,coverage`` at commit 6572c25) a
+new control mutant survived: ``lq_regs.sv:74``, the output of the fields'
+load multiplexer of ``we_q`` inverted. ``we_q`` then toggles every
+``reg_clk`` cycle while the request is up, and the ``clk`` side, which
+samples it within one cycle, sees the right value. A case that raises a
+``CTRL`` write or read two ``reg_clk`` cycles into ``rst_n`` and releases
+``rst_n`` 3 or 4 ``reg_clk`` edges later plus 1 to 4 ``clk`` cycles makes the
+``clk`` side sample at both parities (commit 7bfadf2). With the mutation
+applied by hand the bench failed in both ``resets`` runs with 8 errors
+each, for example::
+
+    BENCH FAIL: cycle 23400: CTRL write raised in rst_n, released 4 reg_clk and 0 clk cycles later: register 00 reads 00000007, expected 00000004
+
+On the RTL as it is, bench 16 of 16, coverage 99.458% of lines and 99.532%
+of branches, mutants 30 of 30 and control mutants 18 of 20. The two control
+survivors are those of tb-21.
+
+Moving the cell at the register block's marker (run move-56c). Route-56c's
+failed database was read, the route stage's new step (commit 23d32e1,
+``flow/route_repair.tcl``) moved the AO21 ``_13545_`` by one site, freed the
+wires of its five nets and of the marker's, and routed again (four threads,
+16 iterations)::
+
+    route: _13545_ (AO21x1_ASAP7_75t_R) moved by 1 sites, at marker (300.7390, 45.4860) - (300.7940, 45.5040) on M2
+    route: 1 cells moved at markers, wires of 5 nets freed
+    route: detailed route after moving cells in 2293 s, 0 violations left
+
+The step runs in the route and ECO stages at the top when markers stay
+after their own retries, two rounds at most (commits 23d32e1 and 794c810).
+
+Run route-57 is ``make signoff`` from commit 794c810 in a build folder
+that began empty. The partition had been built to its clock tree
+beforehand by ``make cts-bank`` at commit 4a51eb6, whose inputs to those
+stages are the same apart from ``lq_regs.sv``; the partition's synthesis
+ran again in ``make signoff`` and gave the same netlist, so its later
+stages were not redone. The partition was built in 2,529 s and signed off
+with the same figures as route-54 (``SIGNOFF PASS lq_bank``, 28 passed,
+setup +9.1 ps at SS, hold +2.6 ps at FF and +6.3 ps at SS, static drop VDD
+0.235%, port registers 12.8 ps, clock slew 34.1 ps). The top's clock tree
+ended at +3.3 ps setup (SS) and +7.7 ps hold (FF), and its global route at
++21.7 ps setup (SS) and -4.1 ps hold on one path at FF, which the ECO
+repairs. No marker came near the register block. The first detailed pass
+ended after 3,550 s with three M4 markers at the notch's southwest corner,
+where the channel's wires turn north between the top logic region and the
+notch::
+
+    violation type: Metal Spacing
+        srcs: net:VDD net:net6258
+        bbox = (152.7200, 96.9420) - (152.8240, 96.9600) on Layer M4
+    violation type: Metal Spacing
+        srcs: obstruction:  obstruction:  obstruction:  net:net6415
+        bbox = (152.9520, 97.7040) - (152.9630, 97.7680) on Layer M4
+    violation type: Metal Spacing
+        srcs: obstruction:  obstruction:  obstruction:  net:net4788
+        bbox = (152.9520, 97.7520) - (153.1010, 97.7680) on Layer M4
+
+The second and third lie below the west end of the notch's south strip (on
+M4 from y = 97.768 um up to the notch), the first at the M4 pad of a VDD
+via stack that climbs to the M5 strap along the notch's west edge
+(x = 152.712 to 152.832 um). The strip is 0.2 um deep, and the layer's
+spacing table asks 72 nm beside metal wider than 24 nm. The run was
+stopped in its second pass.
+
+Run route-58 gave the strips the layer's minimum width as their
+design-rule width (commit eeada2f) and ran the route stage again from
+route-57's clock-tree database, in a clone with route-57's build folder.
+The change touched only the top's part of the route script, so the
+partition's route signature was brought up to it by hand, and the
+partition's stages were not redone. The detailed route followed route-57's
+iteration for iteration (5,469, 821, 596, 76, 63, 63, 17, 17 and 4 markers,
+3 after the 16th) and ended its first pass after 3,640 s with the same
+three markers, so the setting changed nothing in the router and was taken
+out again (commit 436c084).
+
 Not done
 --------
 
 * The top is not built past global routing with the current flow. Its
-  detailed route stops on one M2 Metal Spacing marker at (300.739, 45.486)
-  in the register block (route-56b). The top's last GDS and sign-off are
-  route-54c's, from the flow before the notch's blockages.
-* ``make signoff`` did not run to the end in one go. Route-55 and route-56
-  did, from clean clones, up to the top's detailed route. Route-54c and
-  route-56b reused earlier databases with the partition's route signature
+  detailed route ends its first pass with three M4 markers at the notch's
+  southwest corner (route-57 and 58); both runs were stopped before the
+  stage's retries and its cell move had run. The top's last GDS and
+  sign-off are route-54c's, on the RTL before the register port's second
+  repair.
+* ``make signoff`` did not run to the end in one go. Route-57 ran from a
+  build folder that began empty, with the partition built to its clock tree
+  beforehand, up to the top's detailed route. Route-54c, route-56b and
+  route-58 reused earlier databases with the partition's route signature
   brought up by hand.
 * ``reg_rdata`` is cleared through the synchronizer, so it may change while
   ``reg_rst_n`` is asserted. The interface says so, and ``reg_ack`` is low
   throughout.
-* ``reg_ack``'s flop has an asynchronous clear and no scan twin, so it is
-  not scanned.
-* The new bench cases ran on the RTL in tb-21 and in the sign-off benches of
-  route-54 and 54c. Which runs sign-off's gate simulation (22 items,
-  passed) takes on the final netlists was not read.
+* ``reg_ack``'s own flop has an asynchronous clear and no scan twin, so it
+  is not scanned; the handshake's copy ``ack_q`` is.
+* The bench cases of both register-port repairs ran on the RTL (tb-21,
+  tb-26, tb-26b) and in the partition's and route-54c's sign-off benches.
+  No gate-level simulation of the top's netlist with the second repair ran,
+  since the top has no final netlist from the current flow.
 * No new hand-off views were written after route-53, and release 1.0 was not
   followed by a new release.

@@ -73,3 +73,10 @@ reached. The record of each run is beside this page.
    "ci-22", "ac6de67", "both", "make ci in a fresh clone, 11 passed", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "reset-repairs"
    "retry-56b", "df3db42 and a wider retry, not committed", "mangalore_lq", "detailed route of route-56b's failed database with 22 nets freed at the marker", "n/a", "n/a", "n/a", "n/a", "0", "n/a", "reset-repairs"
    "route-56c", "df3db42 and a wider retry, not committed", "mangalore_lq", "detailed route, three passes, stage failed", "+7.1 (GRT)", "0", "+9.1 (FF, GRT)", "0", "1 router marker (register block)", "n/a", "reset-repairs"
+   "tb-26", "6572c25, bench on 4a51eb6's RTL and on 9409d4a's", "mangalore_lq", "bench before the register port's second repair (FAIL, 51 errors in each resets run, as intended) and after it (PASS), mutants and coverage", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "reset-repairs"
+   "tb-26b", "7bfadf2", "mangalore_lq", "bench, mutants and coverage with the case for control mutant 108 (PASS, control 18 of 20)", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "reset-repairs"
+   "move-56c", "23d32e1's cell move on route-56c's failed database", "mangalore_lq", "detailed route after moving one cell at the marker", "n/a", "n/a", "n/a", "n/a", "0", "n/a", "reset-repairs"
+   "route-57", "794c810, partition to its clock tree built at 4a51eb6", "lq_bank", "ECO and GDS, whole sign-off run (PASS)", "+9.1 (func), 0.0 in shift at the lockup latches", "0", "+2.6 (FF), +6.3 (SS)", "0", "0", "3,871", "reset-repairs"
+   "route-57", "794c810", "mangalore_lq", "detailed route, stopped in its second pass", "+21.7 (GRT)", "0", "-4.1 (FF, GRT, one path)", "0", "3 router markers (notch corner)", "n/a", "reset-repairs"
+   "route-58", "eeada2f, route-57's databases", "mangalore_lq", "detailed route, stopped in its second pass", "+21.7 (GRT)", "0", "-4.1 (FF, GRT, one path)", "0", "3 router markers (notch corner)", "n/a", "reset-repairs"
+   "ci-26", "eeada2f", "both", "make ci in a fresh clone, 11 passed", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "reset-repairs"
