@@ -344,7 +344,11 @@ Repair (commit 9409d4a):
 
 The interface's ``reg_rst_n`` row and item, the specification's reset table
 and crossing text, the integration notes' reset table and the crossing
-entry of the fields say what the port now does (commit 59b5d39).
+entry of the fields say what the port now does (commit 59b5d39). Sign-off's
+crossing check, run on route-57's placed top with a copy of the top's
+configuration that names the placed database in place of the final one
+(run cx-26, ``--only crossings``), passed 23 of 23 items with the repaired
+RTL.
 
 Bench cases (run tb-26). Two sweeps were added to the ``resets`` runs
 (commit 6572c25): an acknowledged ``CTRL`` write of 5 and ``SNOOPS`` write of

@@ -80,3 +80,4 @@ reached. The record of each run is beside this page.
    "route-57", "794c810", "mangalore_lq", "detailed route, stopped in its second pass", "+21.7 (GRT)", "0", "-4.1 (FF, GRT, one path)", "0", "3 router markers (notch corner)", "n/a", "reset-repairs"
    "route-58", "eeada2f, route-57's databases", "mangalore_lq", "detailed route, stopped in its second pass", "+21.7 (GRT)", "0", "-4.1 (FF, GRT, one path)", "0", "3 router markers (notch corner)", "n/a", "reset-repairs"
    "ci-26", "eeada2f", "both", "make ci in a fresh clone, 11 passed", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "reset-repairs"
+   "cx-26", "436c084", "mangalore_lq", "crossing check on route-57's placed database (23 of 23 passed)", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "reset-repairs"
