@@ -711,7 +711,7 @@ M5 spacing away from the notch's south edge near x = 168.6 um. The current
 flow keeps the top's signal wires 0.2 um from the notch's edges on the
 layers that run along each edge (M2, M4 and M6 along the south edge, M3, M5
 and M7 along the west edge), but its detailed route ends with three M4
-markers at the notch's southwest corner (runs route-57 and 58), so it has
+markers at the notch's southwest corner (runs route-57, 58 and 60), so it has
 given no layout yet. Flat
 timing across the hierarchy passes on route-54c (+25.3 ps setup in ``func``
 at SS, +2.0 ps hold at FF).

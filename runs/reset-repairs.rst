@@ -439,15 +439,33 @@ partition's stages were not redone. The detailed route followed route-57's
 iteration for iteration (5,469, 821, 596, 76, 63, 63, 17, 17 and 4 markers,
 3 after the 16th) and ended its first pass after 3,640 s with the same
 three markers, so the setting changed nothing in the router and was taken
-out again (commit 436c084).
+out again (commit 436c084). Run route-59, the same with the notch's own
+obstructions given the minimum width too, began with the same 5,469 markers
+after its first iteration and was stopped.
+
+Run route-60 was a trial of the route stage with a script change that was
+not committed: after the first pass it took the notch's six strips away,
+wrote the database, and went on to the cell move. The first pass ended
+after 3,426 s with the same three markers. The cell move found nothing to
+move: the one cell under the VDD marker, the register tree's clock root
+buffer ``clkbuf_regs_0_clk`` (BUFx16f, from x = 152.334 to 153.522 um, just
+below the marker), already reaches 0.57 um into the placement blockage of
+the channel east of the notch's corner, so no shift of one or two sites is
+clear of it. The two markers at the strip were passed on as markers against
+a top-level blockage, and the VDD marker stopped the stage. The checker was
+not run again after the strips were taken away, so whether those two
+markers go with them is not known. The database after the first pass is
+kept outside the repository for the next trial, which is to move that cell
+clear of the corner and to run the checker without the strips.
 
 Not done
 --------
 
 * The top is not built past global routing with the current flow. Its
   detailed route ends its first pass with three M4 markers at the notch's
-  southwest corner (route-57 and 58); both runs were stopped before the
-  stage's retries and its cell move had run. The top's last GDS and
+  southwest corner (route-57, 58 and 60). Route-57 and 58 were stopped
+  before the stage's retries had run; in route-60 the cell move found no
+  free place for the clock root buffer under the VDD marker. The top's last GDS and
   sign-off are route-54c's, on the RTL before the register port's second
   repair.
 * ``make signoff`` did not run to the end in one go. Route-57 ran from a
