@@ -83,3 +83,4 @@ reached. The record of each run is beside this page.
    "cx-26", "436c084", "mangalore_lq", "crossing check on route-57's placed database (23 of 23 passed)", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "reset-repairs"
    "route-59", "436c084 and the notch's obstructions at minimum width, not committed", "mangalore_lq", "detailed route, stopped after its first iteration", "+21.7 (GRT)", "0", "-4.1 (FF, GRT, one path)", "0", "5,469 after the first iteration, as route-57", "n/a", "reset-repairs"
    "route-60", "436c084 and the strips taken away after the first pass, not committed", "mangalore_lq", "detailed route, stage failed", "+21.7 (GRT)", "0", "-4.1 (FF, GRT, one path)", "0", "3 router markers (notch corner)", "n/a", "reset-repairs"
+   "ci-26b", "2747ee4", "both", "make ci in a fresh clone, 11 passed", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "reset-repairs"
