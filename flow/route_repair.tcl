@@ -8,10 +8,63 @@
 # most. It uses block, report, markers, route_options, build, started and
 # repair_stage (eco, or route when unset, which names its reports) from the
 # stage that sources it, and leaves report and markers updated.
+#
+# The route stage's strips along the notch's edges are taken away first. They
+# keep vias clear of the notch during the main passes, but the checker merges
+# each strip with the notch's own obstruction into wide metal, and at the
+# notch's southwest corner, where wires turn north round the notch, two
+# markers between a wire and a strip's west end stayed through every pass
+# (runs route-57, 58 and 60). Sign-off judges the wires against the notch's
+# own obstructions, which the strips only widen. The marker nets are then
+# routed again without the strips, with the moved cells' nets.
 
 # The route stage sets no repair_stage, and its reports are named route_*
 if {![info exists repair_stage]} {
   set repair_stage route
+}
+
+# Take away the strips that the route stage put along the notch's edges
+# The notch is the obstruction on M1 that reaches the die's northeast corner.
+# A strip is an obstruction 0.2 um deep on a routing layer along its south
+# edge (on horizontal layers) or its west edge (on vertical ones).
+proc remove_notch_strips {block} {
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set depth [expr {round(0.2 * $dbu)}]
+  set die [$block getDieArea]
+  set notch "NULL"
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M1" && [$box xMax] == [$die xMax] &&
+        [$box yMax] == [$die yMax] && [$box xMin] > [$die xMin] && [$box yMin] > [$die yMin]} {
+      set notch $box
+    }
+  }
+  if {$notch eq "NULL"} {
+    error "$::repair_stage: no notch obstruction on M1 at the die's northeast corner"
+  }
+  set notch_x [$notch xMin]
+  set notch_y [$notch yMin]
+  set strips {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    set along_south [expr {[$box xMin] == $notch_x && [$box xMax] == [$die xMax] &&
+      [$box yMin] == $notch_y - $depth && [$box yMax] == $notch_y}]
+    set along_west [expr {[$box xMin] == $notch_x - $depth && [$box xMax] == $notch_x &&
+      [$box yMin] == $notch_y && [$box yMax] == [$die yMax]}]
+    if {$along_south || $along_west} {
+      lappend strips [$layer getName]
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+  if {[llength $strips] > 0} {
+    puts "$::repair_stage: notch strips taken away on [join $strips {, }]"
+  }
+  return [llength $strips]
 }
 
 # Cells of the core that overlap a box, widened by a margin
@@ -52,7 +105,12 @@ proc place_is_free {block inst x0 y0 x1 y1} {
       return 0
     }
   }
+  # Soft blockages are the floorplan's repeater areas, where the legalizer puts
+  # buffers, so only hard ones keep a moved cell out
   foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
     set box [$blockage getBBox]
     if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
       return 0
@@ -62,7 +120,8 @@ proc place_is_free {block inst x0 y0 x1 y1} {
 }
 
 # Move the cells at each marker and free the wires of their nets and of the marker's nets
-proc move_cells_at_markers {block report} {
+# With nothing to move, the marker nets are freed only when free_anyway is set.
+proc move_cells_at_markers {block report free_anyway} {
   set tech [ord::get_db_tech]
   set dbu [$tech getDbUnitsPerMicron]
   set margin [expr {round(0.02 * $dbu)}]
@@ -107,10 +166,12 @@ proc move_cells_at_markers {block report} {
       }
     }
   }
-  if {[dict size $moved] == 0} {
+  if {[dict size $moved] == 0 && !$free_anyway} {
     return 0
   }
-  check_placement -verbose
+  if {[dict size $moved] > 0} {
+    check_placement -verbose
+  }
   set freed 0
   dict for {name net} $nets {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -119,11 +180,12 @@ proc move_cells_at_markers {block report} {
     }
   }
   puts "$::repair_stage: [dict size $moved] cells moved at markers, wires of $freed nets freed"
-  return [dict size $moved]
+  return [expr {[dict size $moved] + $freed}]
 }
 
+set strips_taken [remove_notch_strips $block]
 for {set round 1} {$round <= 2 && $markers > 0} {incr round} {
-  if {[move_cells_at_markers $block $report] == 0} {
+  if {[move_cells_at_markers $block $report [expr {$round == 1 && $strips_taken > 0}]] == 0} {
     break
   }
   detailed_route {*}$route_options -output_drc $build/${repair_stage}_drc.rpt \
