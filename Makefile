@@ -56,7 +56,7 @@ abstract_env = $(call openroad_env,$(1)) CORNER=$(2) VIEW_DB=$(BUILD)/$(1)/$(BAN
 
 # The top's route and ECO stages also move the cells under markers that stay
 marker_repair_lq_bank :=
-marker_repair_mangalore_lq := flow/route_repair.tcl
+marker_repair_mangalore_lq := flow/route_repair.tcl flow/route_fresh.tcl
 
 # The top's GDS takes in the partition's
 gds_lq_bank :=

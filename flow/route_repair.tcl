@@ -15,8 +15,16 @@
 # notch's southwest corner, where wires turn north round the notch, two
 # markers between a wire and a strip's west end stayed through every pass
 # (runs route-57, 58 and 60). Sign-off judges the wires against the notch's
-# own obstructions, which the strips only widen. The marker nets are then
-# routed again without the strips, with the moved cells' nets.
+# own obstructions, which the strips only widen. The router reads the
+# obstructions at its first call in a session and keeps them (in run route-61
+# the same markers stayed after the strips had gone from the database, now
+# naming no obstruction), so the moves and routes then run in a session of
+# their own, flow/route_fresh.tcl, and the stage reads back its routed nets,
+# its cell moves and its marker report. The first round there frees the
+# marker nets even where no cell moves.
+
+# The session of its own is the script beside this one
+set route_repair_dir [file dirname [file normalize [info script]]]
 
 # The route stage sets no repair_stage, and its reports are named route_*
 if {![info exists repair_stage]} {
@@ -153,6 +161,9 @@ proc move_cells_at_markers {block report free_anyway} {
             [expr {[$box xMax] + $shift}] [$box yMax]]} {
           $inst setLocation [expr {$x + $shift}] $y
           dict set moved [$inst getName] $sites
+          if {[info exists ::repair_moves]} {
+            lappend ::repair_moves [$inst getName] [expr {$x + $shift}] $y
+          }
           puts [format "%s: %s (%s) moved by %d sites, at marker (%s, %s) - (%s, %s) on %s" \
             $::repair_stage [$inst getName] [[$inst getMaster] getName] $sites $x0 $y0 $x1 $y1 $layer]
           foreach iterm [$inst getITerms] {
@@ -183,16 +194,83 @@ proc move_cells_at_markers {block report free_anyway} {
   return [expr {[dict size $moved] + $freed}]
 }
 
-set strips_taken [remove_notch_strips $block]
-for {set round 1} {$round <= 2 && $markers > 0} {incr round} {
-  if {[move_cells_at_markers $block $report [expr {$round == 1 && $strips_taken > 0}]] == 0} {
-    break
-  }
-  detailed_route {*}$route_options -output_drc $build/${repair_stage}_drc.rpt \
-    -output_maze $build/${repair_stage}_maze.log -verbose 1
-  set channel [open $build/${repair_stage}_drc.rpt]
-  set report [read $channel]
+# Route in a session of its own, and read its nets, moves and markers back
+proc route_in_fresh_session {block} {
+  global build route_options repair_stage
+  set database $build/${repair_stage}_fresh_in.odb
+  set report_file $build/${repair_stage}_fresh_in.rpt
+  write_db $database
+  set channel [open $report_file w]
+  puts -nonewline $channel $::report
   close $channel
-  set markers [regexp -all -line {^\s*violation type} $report]
-  puts "$repair_stage: detailed route after moving cells in [expr {[clock seconds] - $started}] s, $markers violations left"
+  set log $build/${repair_stage}_fresh.log
+  set script [file join $::route_repair_dir route_fresh.tcl]
+  puts "$repair_stage: strips taken away, routing again in a session of its own (log $log)"
+  if {[catch {exec env REPAIR_DB=$database REPAIR_REPORT=$report_file REPAIR_STAGE=$repair_stage \
+      REPAIR_ROUTE_OPTIONS=$route_options openroad -no_init -exit $script > $log 2>@1} message]} {
+    error "$repair_stage: the session of its own failed, see $log: $message"
+  }
+  set channel [open $build/${repair_stage}_fresh_moves.txt]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  set routed_there ""
+  set moved 0
+  foreach line $lines {
+    if {[regexp {^routed (\d+)$} $line -> count]} {
+      set routed_there $count
+    } elseif {[regexp {^move (\S+) (-?\d+) (-?\d+)$} $line -> name x y]} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "$repair_stage: moved cell $name is not in the stage's database"
+      }
+      $inst setLocation $x $y
+      incr moved
+    } else {
+      error "$repair_stage: unread line in $build/${repair_stage}_fresh_moves.txt: $line"
+    }
+  }
+  if {$routed_there eq ""} {
+    error "$repair_stage: no count of routed nets in $build/${repair_stage}_fresh_moves.txt"
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  read_def -floorplan_initialize $build/${repair_stage}_fresh_nets.def
+  set routed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      incr routed
+    }
+  }
+  if {$routed != $routed_there} {
+    error "$repair_stage: $routed routed nets read back, the session of its own had $routed_there"
+  }
+  if {$moved > 0} {
+    check_placement -verbose
+  }
+  set channel [open $build/${repair_stage}_drc.rpt]
+  set ::report [read $channel]
+  close $channel
+  set ::markers [regexp -all -line {^\s*violation type} $::report]
+  puts "$repair_stage: read back $routed routed nets and $moved cell moves, $::markers violations left"
+}
+
+if {[remove_notch_strips $block] > 0} {
+  route_in_fresh_session $block
+} else {
+  for {set round 1} {$round <= 2 && $markers > 0} {incr round} {
+    set free_anyway [expr {$round == 1 && [info exists repair_free_first] && $repair_free_first}]
+    if {[move_cells_at_markers $block $report $free_anyway] == 0} {
+      break
+    }
+    detailed_route {*}$route_options -output_drc $build/${repair_stage}_drc.rpt \
+      -output_maze $build/${repair_stage}_maze.log -verbose 1
+    set channel [open $build/${repair_stage}_drc.rpt]
+    set report [read $channel]
+    close $channel
+    set markers [regexp -all -line {^\s*violation type} $report]
+    puts "$repair_stage: detailed route after moving cells in [expr {[clock seconds] - $started}] s, $markers violations left"
+  }
 }
