@@ -37,12 +37,18 @@ set channel [open $full]
 set text [read $channel]
 close $channel
 file delete $full
-if {![regexp {\n(NETS \d+ ;.*?\nEND NETS)\n} $text -> nets]} {
+# The NETS section is cut out by position: a regular expression over the
+# whole DEF of the top did not end in minutes.
+set first [string first "\nNETS " $text]
+set last [string first "\nEND NETS\n" $text $first]
+if {$first < 0 || $last < 0} {
   error "$repair_stage: no NETS section in the DEF of the fresh session"
 }
+set nets [string range $text [expr {$first + 1}] [expr {$last + 8}]]
+set head [string range $text 0 [expr {min($first, 10000)}]]
 set header {}
 foreach key {VERSION DIVIDERCHAR BUSBITCHARS DESIGN UNITS} {
-  if {![regexp -line "^$key .*;\$" $text line]} {
+  if {![regexp -line "^$key \[^\n\]*;\$" $head line]} {
     error "$repair_stage: no $key line in the DEF of the fresh session"
   }
   lappend header $line
