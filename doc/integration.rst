@@ -702,17 +702,19 @@ These figures rest on models that are not final:
 Open items
 ----------
 
-The partition is signed off (runs route-54 to 57, ``SIGNOFF PASS lq_bank``
-with the same figures). The top is not. In run route-54c its sign-off
+The partition is signed off (runs route-54 to 57, route-61 and route-62,
+``SIGNOFF PASS lq_bank`` with the same figures). The top is not. In run route-54c its sign-off
 passed every check but the routing check, which counts one Metal Spacing
 marker on M5 between a via's end and the notch's south edge, at (168.58,
 97.90). That is the top's last layout, so keep the data TLB's own metal one
 M5 spacing away from the notch's south edge near x = 168.6 um. The current
 flow keeps the top's signal wires 0.2 um from the notch's edges on the
 layers that run along each edge (M2, M4 and M6 along the south edge, M3, M5
-and M7 along the west edge), but its detailed route ends with three M4
-markers at the notch's southwest corner (runs route-57, 58 and 60), so it has
-given no layout yet. Flat
+and M7 along the west edge) in its main passes. Its detailed route ends
+them with M4 markers at the notch's southwest corner (runs route-57 to 61);
+its repair then drops that margin and routes the marker nets again, so a
+few of its wires may come as close to the notch's edges as the layers'
+spacing rules allow. It has given no layout yet. Flat
 timing across the hierarchy passes on route-54c (+25.3 ps setup in ``func``
 at SS, +2.0 ps hold at FF).
 The figures on this page that name route-52 are those of the design before

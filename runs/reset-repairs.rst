@@ -458,21 +458,112 @@ markers go with them is not known. The database after the first pass is
 kept outside the repository for the next trial, which is to move that cell
 clear of the corner and to run the checker without the strips.
 
+The notch corner's markers in a router session of its own (runs move-60b to route-62)
+-------------------------------------------------------------------------------------
+
+The route stage's cell move counted every placement blockage against a
+move, the channel's soft ones too. The floorplan makes those repeater
+areas, and the legalizer puts buffers in them, so the clock root buffer
+that route-60 could not shift stood there as placed. The two markers at
+the strip lie between a wire that turns north round the notch and the west
+end of the M4 strip, which the checker merges with the notch's own
+obstruction into wide metal. Commit de494d9 changed
+``flow/route_repair.tcl``, an input of the top's route and ECO stages
+only: before its first round it takes the route stage's notch strips away,
+in that round it frees the marker nets even where no cell moves, and only
+hard placement blockages keep a moved cell out. Sign-off's routing check
+judges the wires against the notch's own obstructions, which the strips
+only widened.
+
+Run move-60b read route-60's database after its first pass in a new
+session, put the six strips back as the route stage makes them, and
+sourced the changed script (four threads, 16 iterations)::
+
+    route: notch strips taken away on M7, M6, M5, M4, M3, M2
+    route: clkbuf_regs_0_clk (BUFx16f_ASAP7_75t_L) moved by 1 sites, at marker (152.7200, 96.9420) - (152.8240, 96.9600) on M4
+    route: 1 cells moved at markers, wires of 5 nets freed
+    route: detailed route after moving cells in 2060 s, 0 violations left
+
+Run rt-60b was sign-off's routing check alone on that database, from a copy
+of the top's configuration that names it (``signoff run --only routing``):
+PASS, 6 of 6 items, in 106 s.
+
+Run route-61 was ``make signoff`` from commit de494d9 in the build folder
+of route-57. The partition's stages were up to date and its sign-off ran
+again (``SIGNOFF PASS lq_bank``, 28 passed, the figures of route-57); the
+top's stages to its clock tree were up to date, and its route stage ran
+from route-57's clock-tree database. The first pass ended after 3,761 s
+with route-57's three markers, the stage's two retries after 5,825 s with
+five and after 7,924 s with seven, all at the same two places. The repair
+then took the strips away, moved ``clkbuf_regs_0_clk`` by one site and
+freed five nets, and the route ended with eight markers in the same boxes,
+the strip's now naming no obstruction::
+
+    violation type: Metal Spacing
+        srcs: net:net4788
+        bbox = (152.9520, 97.7520) - (153.1010, 97.7680) on Layer M4
+
+The router reads the block's obstructions at its first call in a session
+and keeps them, so taking the strips out of the database does not reach it
+in the same session; move-60b had read its database in a new one. The run
+was stopped in the repair's second round.
+
+Commit b3e4011 therefore runs the repair's moves and routes in a session of
+its own (``flow/route_fresh.tcl``): the stage writes its database without
+the strips and the marker report, the new session reads them, moves and
+frees as before (its first round frees the marker nets even where no cell
+moves), routes, and writes the routed nets as a DEF with the NETS section
+alone, the cell moves and its marker report. The stage applies the moves,
+frees every signal wire, reads the nets back with ``read_def
+-floorplan_initialize`` and stops unless the count of routed nets equals
+the new session's.
+
+In trial fresh-60c (route-60's database after its first pass, the strips
+put back, six threads) the session of its own moved the clock root buffer
+by one site, freed five nets and routed them to no marker in 1,461 s
+(142, 94, 94, 3, 3 and 0 markers after its iterations). It then did not
+get past the regular expression that cut the NETS section out of the
+top's DEF: it ran on one thread for over ten minutes and was stopped.
+Commit 072a8a0 cuts the section out by position. In trial readback-60d the
+stage read move-60b's routed database with the strips put back and sent it
+through the session of its own with an empty marker report, which routes
+nothing: 18,990 routed nets were read back in 3 s, and sign-off's routing
+check alone passed on the result (run rt-60d, 6 of 6 items, wire length
+276,900 um as in rt-60b). With one net's wires dropped after the read-back
+the stage stopped as it should::
+
+    Error: test.tcl, 27 route: 18989 routed nets read back, the session of its own had 18990
+
+Run route-62 is ``make signoff`` from commit b3e4011, started at 03:03 UTC
+in route-57's build folder. The partition's stages were up to date and its
+sign-off passed again with route-57's figures (28 passed). The top's route
+stage began from route-57's clock-tree database. Commit 072a8a0 changed
+``flow/route_fresh.tcl`` 47 minutes later, while the stage was in its
+first pass; the stage reads that script only when its repair starts, so
+the repair ran the new one, and the stage's signature names the old.
+
 Not done
 --------
 
 * The top is not built past global routing with the current flow. Its
-  detailed route ends its first pass with three M4 markers at the notch's
-  southwest corner (route-57, 58 and 60). Route-57 and 58 were stopped
-  before the stage's retries had run; in route-60 the cell move found no
-  free place for the clock root buffer under the VDD marker. The top's last GDS and
+  detailed route ends its three passes with markers at the notch's
+  southwest corner (route-57 to 61). The repair in a router session of its
+  own cleared them on route-60's first-pass database (move-60b, fresh-60c)
+  and its read-back held on move-60b's (readback-60d, rt-60d), but it has
+  not yet run to the end of a whole route stage. The top's last GDS and
   sign-off are route-54c's, on the RTL before the register port's second
   repair.
+* The route stage's two retries before the repair cannot clear the markers
+  at the strips, which the router still sees, and cost about 70 minutes
+  (route-61). They sit in the route script that the partition shares, and
+  changing it would route the partition again, so they were left.
 * ``make signoff`` did not run to the end in one go. Route-57 ran from a
   build folder that began empty, with the partition built to its clock tree
   beforehand, up to the top's detailed route. Route-54c, route-56b and
   route-58 reused earlier databases with the partition's route signature
-  brought up by hand.
+  brought up by hand. Route-61 and route-62 ran ``make signoff`` in
+  route-57's build folder, whose stages up to the top's clock tree had the
+  same inputs.
 * ``reg_rdata`` is cleared through the synchronizer, so it may change while
   ``reg_rst_n`` is asserted. The interface says so, and ``reg_ack`` is low
   throughout.

@@ -84,3 +84,12 @@ reached. The record of each run is beside this page.
    "route-59", "436c084 and the notch's obstructions at minimum width, not committed", "mangalore_lq", "detailed route, stopped after its first iteration", "+21.7 (GRT)", "0", "-4.1 (FF, GRT, one path)", "0", "5,469 after the first iteration, as route-57", "n/a", "reset-repairs"
    "route-60", "436c084 and the strips taken away after the first pass, not committed", "mangalore_lq", "detailed route, stage failed", "+21.7 (GRT)", "0", "-4.1 (FF, GRT, one path)", "0", "3 router markers (notch corner)", "n/a", "reset-repairs"
    "ci-26b", "2747ee4", "both", "make ci in a fresh clone, 11 passed", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "reset-repairs"
+   "move-60b", "de494d9's route repair on route-60's database after the first pass", "mangalore_lq", "notch strips taken away, clock root buffer moved one site, five nets routed again (0 markers)", "n/a", "n/a", "n/a", "n/a", "0", "n/a", "reset-repairs"
+   "rt-60b", "de494d9", "mangalore_lq", "sign-off's routing check alone on move-60b's database (PASS, 6 of 6 items)", "n/a", "n/a", "n/a", "n/a", "0", "n/a", "reset-repairs"
+   "ci-27", "de494d9", "both", "make ci in a fresh clone, 11 passed", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "reset-repairs"
+   "route-61", "de494d9, route-57's build folder", "lq_bank", "stages up to date, whole sign-off run (PASS)", "+9.1 (func), 0.0 in shift at the lockup latches", "0", "+2.6 (FF), +6.3 (SS)", "0", "0", "3,871", "reset-repairs"
+   "route-61", "de494d9, route-57's clock tree", "mangalore_lq", "detailed route, three passes and one repair round, stopped", "+21.7 (GRT)", "0", "-4.1 (FF, GRT, one path)", "0", "8 router markers (notch corner, strips still seen by the router)", "n/a", "reset-repairs"
+   "fresh-60c", "b3e4011's repair on route-60's database after the first pass", "mangalore_lq", "session of its own routed five nets to 0 markers, then stopped in the cut of its DEF", "n/a", "n/a", "n/a", "n/a", "0", "n/a", "reset-repairs"
+   "readback-60d", "072a8a0's repair on move-60b's routed database", "mangalore_lq", "session of its own with no marker to route, 18,990 routed nets read back", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "reset-repairs"
+   "rt-60d", "072a8a0", "mangalore_lq", "sign-off's routing check alone on readback-60d's database (PASS, 6 of 6 items)", "n/a", "n/a", "n/a", "n/a", "0", "n/a", "reset-repairs"
+   "route-62", "b3e4011, with 072a8a0's session script from before the repair ran; route-57's build folder", "lq_bank", "stages up to date, whole sign-off run (PASS)", "+9.1 (func), 0.0 in shift at the lockup latches", "0", "+2.6 (FF), +6.3 (SS)", "0", "0", "3,871", "reset-repairs"
