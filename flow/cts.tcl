@@ -393,6 +393,18 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
 }
 
+# Buffer the long feeds that the split buffers take at the top
+# A split buffer shares the input of its leaf's buffer, and the tree builder
+# repaired its long clock wires before the splits. In trial preview-60e, on
+# route-57's tree, clkbuf_split_23 took one tck sink at the east edge and was
+# fed by clknet_1_1_0_tck from (140.3, 158.0) um, about 220 um away, and
+# sign-off read 0.426 ns at its input and 0.382 ns at a repair buffer on the
+# same net, against the limit of 0.32 ns. The long clock wires are repaired
+# again after the splits, at the top alone.
+if {!$is_partition && $split_count > 0} {
+  repair_clock_nets
+}
+
 # Mean clock arrival at the registers behind a clock gate
 proc gated_arrival {gate} {
   set sum 0.0

@@ -164,10 +164,13 @@ if {!$is_partition} {
 }
 
 # Route in detail
-# A few markers can stay after the last iteration. The wires of their nets
-# are then freed and the route is run again, twice at most. The top stops
-# after 16 iterations, because its late iterations run on one thread and a
-# marker that stays past the 16th has stayed to the 64th.
+# A few markers can stay after the last iteration. At the partition the
+# wires of their nets are then freed and the route is run again, twice at
+# most. The top stops after 16 iterations, because its late iterations run
+# on one thread and a marker that stays past the 16th has stayed to the
+# 64th, and it goes straight to the cell move below, which frees the marker
+# nets itself: the two retries cleared nothing at the top (route-56c) and
+# cost 70 minutes in route-61, where the router still saw the notch strips.
 set route_options {}
 if {!$is_partition} {
   set route_options {-droute_end_iter 16}
@@ -179,7 +182,7 @@ for {set attempt 1} {1} {incr attempt} {
   close $channel
   set markers [regexp -all -line {^\s*violation type} $report]
   puts "route: detailed route in [expr {[clock seconds] - $started}] s, $markers violations left"
-  if {$markers == 0 || $attempt > 2} {
+  if {$markers == 0 || $attempt > 2 || !$is_partition} {
     break
   }
   set freed {}
