@@ -539,8 +539,65 @@ in route-57's build folder. The partition's stages were up to date and its
 sign-off passed again with route-57's figures (28 passed). The top's route
 stage began from route-57's clock-tree database. Commit 072a8a0 changed
 ``flow/route_fresh.tcl`` 47 minutes later, while the stage was in its
-first pass; the stage reads that script only when its repair starts, so
-the repair ran the new one, and the stage's signature names the old.
+first pass; the stage starts that script only when its repair starts, so
+the repair ran the new one, and the stage's signature names the old. The
+first pass ended after 3,635 s with route-57's three markers, the retries
+after 5,759 s with five and after 7,964 s with seven, all at the notch's
+southwest corner. The repair then ran as intended::
+
+    route: notch strips taken away on M2, M3, M4, M5, M6, M7
+    route: strips taken away, routing again in a session of its own (log build/mangalore_lq/route_fresh.log)
+    route: read back 18990 routed nets and 1 cell moves, 0 violations left
+    route: wrote build/mangalore_lq/route.odb in 9110 s
+
+The session of its own moved ``clkbuf_regs_0_clk`` by one site and routed
+the five freed nets to no marker in 1,142 s. Sign-off's routing check alone
+passed on the stage's database (run rt-62, 6 of 6 items, wire length
+276,910 um). The stage itself then stopped with ``invalid command name
+"}"``: commit 68f0aab had lengthened ``flow/route.tcl`` during the run,
+and after the end of the script that it had read at its start the stage
+read the new file's last 255 bytes. Everything that the script asks for
+had run by then, but the stage counts as failed, its clock tree is the one
+from before that commit's fix, and the run was stopped there.
+
+Trial preview-60e ran the ECO and finish stages of commit 072a8a0 by hand on
+readback-60d's database (route-57's clock tree, route-60's first pass and
+the repair), six threads, and then the whole sign-off of the top on the
+result, beside the partition's sign-off of route-62. It is not a flow
+result: the database did not come from the route stage. The ECO sized one
+driver for slew, added 22 cells and routed to no marker in 1,746 s (setup
++45.5 ps at SS, hold +15.6 ps at SS and +8.4 ps at FF). Sign-off passed
+routing (6 of 6 items; the pending row for the top's routing was then
+unused), DRC, LVS, slack (setup +45.5 ps in ``func``, +66.1 ps in
+``shift``, hold +8.4 ps at FF), IR (VDD 1.108%, VSS 1.041%), clocks (port
+registers of ``clk`` within 24.8 ps of their mean, clock slew 44.2 ps),
+crossings, bench, coverage and mutants. The equivalence, size and
+gate-level checks did not run, because the top's synthesized netlist had
+not been copied into the trial's build folder when it started, and the
+record check compared with the release's figures, since the run wrote
+none. The electrical check failed on two pins of the tck tree::
+
+    fail slew/func/SS: 2 pins over; worst clkbuf_split_23/A 0.4264 ns (at most 0.32), wire7247/A 0.382 ns (at most 0.32)
+
+Both are on ``clknet_1_1_0_tck``. The clock-tree stage's split step had
+given one tck sink at the east edge (the TAP's ``tdo`` register) a buffer
+of its own, ``clkbuf_split_23`` at (301.4, 94.5) um, fed from that net's
+driver at (140.3, 158.0) um, about 220 um away; the tree builder's repair
+of long clock wires had run before the split. Commit 68f0aab runs
+``repair_clock_nets`` again after the splits, at the top alone. In run
+cts-63 the top's clock tree on route-57's placement then put 3 buffers on 2
+long wires; the estimated slew at ``clkbuf_split_23/A`` fell from 239.6 to
+71.7 ps, and the stage ended at +7.8 ps setup (SS) and +7.7 ps hold (FF).
+The partition's clock-tree stage, run again with the changed script, wrote
+a database identical byte for byte to route-57's.
+
+The same commit sends the top's route stage from its first pass straight to
+the repair: the two retries in between had cleared nothing at the top
+(route-56c) and cost 70 minutes in route-61. The partition keeps them. The
+route script is an input of the partition's route stage too, which was run
+again in route-57's build folder at that commit (run bank-route63) to
+bring its signature up; whether its database came out the same is recorded
+below.
 
 Not done
 --------
@@ -548,15 +605,17 @@ Not done
 * The top is not built past global routing with the current flow. Its
   detailed route ends its three passes with markers at the notch's
   southwest corner (route-57 to 61). The repair in a router session of its
-  own cleared them on route-60's first-pass database (move-60b, fresh-60c)
-  and its read-back held on move-60b's (readback-60d, rt-60d), but it has
-  not yet run to the end of a whole route stage. The top's last GDS and
-  sign-off are route-54c's, on the RTL before the register port's second
-  repair.
-* The route stage's two retries before the repair cannot clear the markers
-  at the strips, which the router still sees, and cost about 70 minutes
-  (route-61). They sit in the route script that the partition shares, and
-  changing it would route the partition again, so they were left.
+  own cleared them on route-60's first-pass database (move-60b, fresh-60c),
+  its read-back held on move-60b's (readback-60d, rt-60d), and it cleared
+  them in route-62's whole route stage (rt-62), on the clock tree from
+  before commit 68f0aab. No ECO, GDS or sign-off of the top has followed
+  from the flow. The top's last GDS and sign-off are route-54c's, on the
+  RTL before the register port's second repair.
+* Route-62's route stage ran the script that it had read at its start and
+  then stopped on the tail of that script, which commit 68f0aab had
+  lengthened during the run.
+* The clock-tree fix of commit 68f0aab has not been through a route, and
+  its new buffers' slew has been read only from the placement estimate.
 * ``make signoff`` did not run to the end in one go. Route-57 ran from a
   build folder that began empty, with the partition built to its clock tree
   beforehand, up to the top's detailed route. Route-54c, route-56b and
