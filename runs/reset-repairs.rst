@@ -596,8 +596,9 @@ the repair: the two retries in between had cleared nothing at the top
 (route-56c) and cost 70 minutes in route-61. The partition keeps them. The
 route script is an input of the partition's route stage too, which was run
 again in route-57's build folder at that commit (run bank-route63) to
-bring its signature up; whether its database came out the same is recorded
-below.
+bring its signature up. It took 2,474 s on eight threads, ended with no
+marker, and wrote a database identical byte for byte to route-57's (md5
+3ae383e0...), so the partition's ECO, GDS and views keep their signatures.
 
 Not done
 --------

@@ -97,3 +97,4 @@ reached. The record of each run is beside this page.
    "cts-63", "68f0aab, top on route-57's placement and partition on route-57's", "both", "clock tree (top +7.8 ps setup at SS, +7.7 ps hold at FF; partition's database unchanged)", "+7.8 (CTS)", "0", "+7.7 (FF, CTS)", "n/a", "n/a", "n/a", "reset-repairs"
    "route-62", "b3e4011, with 072a8a0's session script from before the repair ran; route-57's clock tree", "mangalore_lq", "detailed route, three passes and the repair in a session of its own (0 markers); stage stopped after writing its database on the tail of its script, edited during the run", "+21.7 (GRT)", "0", "-4.1 (FF, GRT, one path)", "0", "0", "n/a", "reset-repairs"
    "rt-62", "68f0aab", "mangalore_lq", "sign-off's routing check alone on route-62's routed database (PASS, 6 of 6 items)", "n/a", "n/a", "n/a", "n/a", "0", "n/a", "reset-repairs"
+   "bank-route63", "68f0aab, route-57's build folder", "lq_bank", "clock tree and route again with the changed scripts (databases identical byte for byte to route-57's)", "n/a", "n/a", "n/a", "0", "0", "n/a", "reset-repairs"
