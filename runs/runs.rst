@@ -94,7 +94,8 @@ reached. The record of each run is beside this page.
    "rt-60d", "072a8a0", "mangalore_lq", "sign-off's routing check alone on readback-60d's database (PASS, 6 of 6 items)", "n/a", "n/a", "n/a", "n/a", "0", "n/a", "reset-repairs"
    "route-62", "b3e4011, with 072a8a0's session script from before the repair ran; route-57's build folder", "lq_bank", "stages up to date, whole sign-off run (PASS)", "+9.1 (func), 0.0 in shift at the lockup latches", "0", "+2.6 (FF), +6.3 (SS)", "0", "0", "3,871", "reset-repairs"
    "preview-60e", "072a8a0's ECO and finish stages and sign-off on readback-60d's database, not a flow result", "mangalore_lq", "ECO, GDS and whole sign-off run (FAIL: electrical on 2 tck pins; equiv, size and gatesim not run for want of the netlist; record not written)", "+45.5 (func), +66.1 (shift)", "0", "+8.4 (FF), +11.2 (SS)", "0", "0 router markers, routing check passed, DRC 0", "2,364", "reset-repairs"
-   "cts-63", "68f0aab, top on route-57's placement and partition on route-57's", "both", "clock tree (top +7.8 ps setup at SS, +7.7 ps hold at FF; partition's database unchanged)", "+7.8 (CTS)", "0", "+7.7 (FF, CTS)", "n/a", "n/a", "n/a", "reset-repairs"
+   "cts-63", "68f0aab, top on route-57's placement (by hand on four threads, and by make cts-top on eight with the same database) and partition on route-57's", "both", "clock tree (top +7.8 ps setup at SS, +7.7 ps hold at FF; partition's database unchanged)", "+7.8 (CTS)", "0", "+7.7 (FF, CTS)", "n/a", "n/a", "n/a", "reset-repairs"
    "route-62", "b3e4011, with 072a8a0's session script from before the repair ran; route-57's clock tree", "mangalore_lq", "detailed route, three passes and the repair in a session of its own (0 markers); stage stopped after writing its database on the tail of its script, edited during the run", "+21.7 (GRT)", "0", "-4.1 (FF, GRT, one path)", "0", "0", "n/a", "reset-repairs"
    "rt-62", "68f0aab", "mangalore_lq", "sign-off's routing check alone on route-62's routed database (PASS, 6 of 6 items)", "n/a", "n/a", "n/a", "n/a", "0", "n/a", "reset-repairs"
    "bank-route63", "68f0aab, route-57's build folder", "lq_bank", "clock tree and route again with the changed scripts (databases identical byte for byte to route-57's)", "n/a", "n/a", "n/a", "0", "0", "n/a", "reset-repairs"
+   "ci-28", "b04234b", "both", ".ci/run in a fresh clone with an empty HOME, make ci 11 passed", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "reset-repairs"
