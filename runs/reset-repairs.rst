@@ -603,35 +603,24 @@ marker, and wrote a database identical byte for byte to route-57's (md5
 Not done
 --------
 
-* The top is not built past global routing with the current flow. Its
-  detailed route ends its three passes with markers at the notch's
-  southwest corner (route-57 to 61). The repair in a router session of its
-  own cleared them on route-60's first-pass database (move-60b, fresh-60c),
-  its read-back held on move-60b's (readback-60d, rt-60d), and it cleared
-  them in route-62's whole route stage (rt-62), on the clock tree from
-  before commit 68f0aab. No ECO, GDS or sign-off of the top has followed
-  from the flow. The top's last GDS and sign-off are route-54c's, on the
-  RTL before the register port's second repair.
+* Until route-63 (``runs/top-signoff.rst``) the top had no layout and no
+  sign-off with the register port's second repair. Route-54c's GDS, the
+  last before it, carries the fault of the section "An acknowledged access
+  started again" above.
+* ``make signoff`` did not run to the end in one go in runs route-54 to
+  route-62. Route-57 ran from a build folder that began empty, with the
+  partition built to its clock tree beforehand, up to the top's detailed
+  route. Route-54c, route-56b and route-58 reused earlier databases with the
+  partition's route signature brought up by hand. Route-61 and route-62 ran
+  ``make signoff`` in route-57's build folder, whose stages up to the top's
+  clock tree had the same inputs.
 * Route-62's route stage ran the script that it had read at its start and
   then stopped on the tail of that script, which commit 68f0aab had
   lengthened during the run.
-* The clock-tree fix of commit 68f0aab has not been through a route, and
-  its new buffers' slew has been read only from the placement estimate.
-* ``make signoff`` did not run to the end in one go. Route-57 ran from a
-  build folder that began empty, with the partition built to its clock tree
-  beforehand, up to the top's detailed route. Route-54c, route-56b and
-  route-58 reused earlier databases with the partition's route signature
-  brought up by hand. Route-61 and route-62 ran ``make signoff`` in
-  route-57's build folder, whose stages up to the top's clock tree had the
-  same inputs.
 * ``reg_rdata`` is cleared through the synchronizer, so it may change while
   ``reg_rst_n`` is asserted. The interface says so, and ``reg_ack`` is low
   throughout.
 * ``reg_ack``'s own flop has an asynchronous clear and no scan twin, so it
   is not scanned; the handshake's copy ``ack_q`` is.
-* The bench cases of both register-port repairs ran on the RTL (tb-21,
-  tb-26, tb-26b) and in the partition's and route-54c's sign-off benches.
-  No gate-level simulation of the top's netlist with the second repair ran,
-  since the top has no final netlist from the current flow.
 * No new hand-off views were written after route-53, and release 1.0 was not
   followed by a new release.

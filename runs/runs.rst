@@ -99,3 +99,9 @@ reached. The record of each run is beside this page.
    "rt-62", "68f0aab", "mangalore_lq", "sign-off's routing check alone on route-62's routed database (PASS, 6 of 6 items)", "n/a", "n/a", "n/a", "n/a", "0", "n/a", "reset-repairs"
    "bank-route63", "68f0aab, route-57's build folder", "lq_bank", "clock tree and route again with the changed scripts (databases identical byte for byte to route-57's)", "n/a", "n/a", "n/a", "0", "0", "n/a", "reset-repairs"
    "ci-28", "b04234b", "both", ".ci/run in a fresh clone with an empty HOME, make ci 11 passed", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "reset-repairs"
+   "route-63", "bb32757, clean clone, empty build folder", "lq_bank", "RTL to GDS, whole sign-off run (PASS), databases as bank-route63's", "+9.1 (func), 0.0 in shift at the lockup latches", "0", "+2.6 (FF), +6.3 (SS)", "0", "0", "3,871", "top-signoff"
+   "route-63", "bb32757, clean clone, empty build folder", "mangalore_lq", "RTL to GDS, whole sign-off run (FAIL only on the stale pending row for routing)", "+34.4 (func), +35.3 (shift)", "0", "+8.5 (FF), +19.8 (SS)", "0", "0", "2,344", "top-signoff"
+   "rt-63", "bb32757", "mangalore_lq", "sign-off's routing check alone on route-63's routed database (PASS, 6 of 6 items)", "n/a", "n/a", "n/a", "n/a", "0", "n/a", "top-signoff"
+   "eco-63", "bb32757", "mangalore_lq", "sign-off's routing check alone on route-63's ECO database (PASS, 6 of 6 items)", "n/a", "n/a", "n/a", "n/a", "0", "n/a", "top-signoff"
+   "signoff-63", "5865acd, route-63's databases", "mangalore_lq", "whole sign-off run with the pending list empty (PASS, 28 passed)", "+34.4 (func), +35.3 (shift)", "0", "+8.5 (FF), +19.8 (SS)", "0", "0", "2,344", "top-signoff"
+   "targets-63", "bb32757", "both", "target scripts with flat timing in route-63 (six pass; flat timing fails in shift at SS on scan_en)", "-6.8 (flat, shift), +0.6 (flat, func)", "-181.7", "+5.2 (FF, flat)", "n/a", "n/a", "n/a", "top-signoff"
