@@ -281,24 +281,17 @@ if {$swap_only} {
   }
   write_db $build/eco.odb
 } else {
-  # Repair scan_en's paths with the partition view's shortfall added
-  # The partition's view gives scan_en one setup value, which read 42.1 ps
-  # short of the same path timed flat in route-63, so flat timing missed by
-  # 6.8 ps in shift where the top's sign-off read +35.3 ps. For this repair
-  # alone scan_en arrives 50 ps later, and the resizer repairs the paths
-  # that then fail.
-  if {![info exists ::clk_outside]} {
-    error "eco: the constraints give no clk_outside for scan_en's input delay"
-  }
-  set scan_enable [get_ports scan_en]
-  set scan_enable_shortfall 50
-  set_input_delay {*}$::clk_outside -max [expr {8000 + $scan_enable_shortfall}] $scan_enable
-  set scan_before [get_property [lindex [find_timing_paths -from $scan_enable -path_delay max] 0] slack]
-  repair_timing -setup -setup_margin 0
-  set scan_after [get_property [lindex [find_timing_paths -from $scan_enable -path_delay max] 0] slack]
-  set_input_delay {*}$::clk_outside -max 8000 $scan_enable
-  puts [format "eco: scan_en timed %d ps late, worst slack %.1f to %.1f ps" \
-    $scan_enable_shortfall $scan_before $scan_after]
+  # Repair setup to the partition views' shortfall
+  # The partition's timing views read paths into a partition short of flat
+  # timing: in route-63 by 42.1 ps for scan_en in shift and by 33.8 ps for the
+  # search-key clock gates in func, so flat timing missed by 6.8 ps where the
+  # top's sign-off read +35.3 ps. The top's paths are repaired to 50 ps.
+  set view_margin 50
+  set worst_before [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
+  repair_timing -setup -setup_margin $view_margin
+  set worst_after [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
+  puts [format "eco: setup repaired to %d ps, worst slack %.1f to %.1f ps" \
+    $view_margin $worst_before $worst_after]
 
   # Repair hold
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
