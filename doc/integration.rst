@@ -79,7 +79,7 @@ die edge.
 
 Each partition is an 85.968 um square with its pins on the edge that faces
 the central channel. Every strip and channel between the parts and the die
-edge is 12 um wide (widest 12.000 um, run route-63). The only wider top
+edge is 12 um wide (widest 12.000 um, run route-65). The only wider top
 area is the top logic region east of bank 0, 54.984 um wide, which holds the
 allocator, the merge, the BIST controller and the two store-set macros
 against the north edge. The gaps between the south banks and the channel east
@@ -281,19 +281,19 @@ each 32x46 macro and 2.5 mW for each 256x32 macro, 21 mW in all).
    * - Workload power (testbench, sustained workload)
      - no limit, about 57 mW estimated
      - 64.4 mW
-     - route-63
+     - route-65
    * - Static drop of the top, at the workload
      - 1.9%
      - VDD 1.107%, VSS 1.040%
-     - route-63
+     - route-65
    * - Static drop of a partition, at the workload
      - 0.5%
      - VDD 0.235%, VSS 0.231%
-     - route-63
+     - route-65
    * - Both levels, at 1.25 times the workload
      - 3%
      - VDD 1.678%, VSS 1.589%
-     - route-63
+     - route-65
 
 These drops assume a bump at every grid point above. If your bump map
 differs, the top's drop must be analysed again with your bumps as its feed
@@ -329,8 +329,8 @@ Clocks and resets
 The three clocks are asynchronous to each other. The constraints give every
 clock 30 ps of setup and 8 ps of hold uncertainty, and timing is checked
 for setup at SS (0.63 V, 100 C) and for hold at SS and FF. The top's register
-clock arrivals of ``clk`` lie 428.9 to 585.1 ps after the pin at SS, with a
-mean of 496.5 ps (the flow's own figure, run route-63). Balance your clock tree to the block's
+clock arrivals of ``clk`` lie 429.2 to 586.1 ps after the pin at SS, with a
+mean of 496.6 ps (the flow's own figure, run route-65). Balance your clock tree to the block's
 mean register arrival, because every port budget counts from it (see Port
 budgets).
 
@@ -480,7 +480,7 @@ To run the program:
 When the program starts, every link closes and the controller waits 32 cycles
 for the pipelines to drain. The program takes 23,135 ``clk`` cycles from its
 start to done (the Mangalore-LQ interface, section Memory BIST), and the
-testbench's BIST run measured at most 23,201 cycles (run route-63) against
+testbench's BIST run measured at most 23,201 cycles (run route-65) against
 the specification's 40,000. The block stays closed after the program until
 ``rst_n``, because the program overwrites the payload memories and the
 store-set table, and the reset sequence clears the table again. The Memory
@@ -526,7 +526,7 @@ each partition.
      - ``u_bank3``
      - 540
 
-The lengths are those of run route-63, with 2,185 scan flops at the top and
+The lengths are those of run route-65, with 2,185 scan flops at the top and
 3,240 in each partition. The top's chains lie within 0.37% of each other and
 the partition's within 0.00%, against the specification's 3%.
 
@@ -616,9 +616,8 @@ delays keep reference pins on the block's clock tree, so they go on counting
 from the extracted arrivals.
 
 Sign-off holds every register on a port path within 62.5 ps of the mean
-arrival. The top's port registers lie within 28.2 ps at SS and 20.6 ps at FF
-(run signoff-63), and the partition's within 9.9 ps at SS and 8.1 ps at FF
-(run route-63).
+arrival. The top's port registers lie within 29.3 ps at SS and 20.7 ps at FF,
+and the partition's within 9.9 ps at SS and 8.1 ps at FF (run route-65).
 
 Contracts with the core
 -----------------------
@@ -703,18 +702,14 @@ These figures rest on models that are not final:
 Open items
 ----------
 
-Both levels are signed off on the layout of run route-63 (``SIGNOFF PASS
-lq_bank`` in route-63 and ``SIGNOFF PASS mangalore_lq`` in signoff-63).
-The top keeps its signal wires 0.2 um from the notch's edges on the layers
-that run along each edge (M2, M4 and M6 along the south edge, M3, M5 and M7
-along the west edge), so the data TLB's own metal needs only the layers'
-spacing rules at the notch. Flat timing across the hierarchy on route-63
-misses by 6.8 ps in ``shift`` at SS on 40 paths from ``scan_en``, the
-20 that its report lists into scan flops of ``u_bank1`` and ``u_bank0``, where the top's sign-off, which
-reads the partition's timing view, gives +35.3 ps. Flat timing passes in
-every other mode (+0.6 ps setup at SS, +5.2 ps hold at FF). No hand-off
-views have been written from route-63 yet.
-These items are left open and do not affect the figures above:
+Both levels are signed off on the layout of run route-65 (``SIGNOFF PASS
+lq_bank`` and ``SIGNOFF PASS mangalore_lq``). The top keeps its signal
+wires 0.2 um from the notch's edges on the layers that run along each edge
+(M2, M4 and M6 along the south edge, M3, M5 and M7 along the west edge), so
+the data TLB's own metal needs only the layers' spacing rules at the notch.
+Flat timing across the hierarchy passes on route-65 (+8.3 ps setup in ``func`` at SS, +5.1 ps hold at FF, and every ``scan_en`` path in ``shift`` met). No hand-off
+views have been written from route-65 yet. These items are left open and do
+not affect the figures above:
 
 .. list-table:: Open items
    :header-rows: 1
@@ -724,4 +719,4 @@ These items are left open and do not affect the figures above:
      - Run
    * - The TAP's controller is placed in the west strip, not by its pins in the east strip
      - Timing and the ``tck`` clock slew pass (43.7 ps at TT for all clocks of the top)
-     - signoff-63
+     - route-65

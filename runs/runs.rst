@@ -105,3 +105,10 @@ reached. The record of each run is beside this page.
    "eco-63", "bb32757", "mangalore_lq", "sign-off's routing check alone on route-63's ECO database (PASS, 6 of 6 items)", "n/a", "n/a", "n/a", "n/a", "0", "n/a", "top-signoff"
    "signoff-63", "5865acd, route-63's databases", "mangalore_lq", "whole sign-off run with the pending list empty (PASS, 28 passed)", "+34.4 (func), +35.3 (shift)", "0", "+8.5 (FF), +19.8 (SS)", "0", "0", "2,344", "top-signoff"
    "targets-63", "bb32757", "both", "target scripts with flat timing in route-63 (six pass; flat timing fails in shift at SS on scan_en)", "-6.8 (flat, shift), +0.6 (flat, func)", "-181.7", "+5.2 (FF, flat)", "n/a", "n/a", "n/a", "top-signoff"
+   "ci-29", "8cfd518", "both", ".ci/run in a fresh clone with an empty HOME, make ci 11 passed", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "top-signoff"
+   "route-64", "8cfd518, a copy of route-63's build folder", "lq_bank", "ECO, GDS and views again (byte for byte as route-63's), whole sign-off run (PASS)", "+9.1 (func), 0.0 in shift at the lockup latches", "0", "+2.6 (FF), +6.3 (SS)", "0", "0", "3,871", "top-signoff"
+   "route-64", "8cfd518, a copy of route-63's build folder", "mangalore_lq", "ECO with scan_en repaired, GDS, whole sign-off run (FAIL: slew at u_bank2/pr1_line[4] 0.1615 ns); stopped in the scan shift step", "+26.7 (func)", "0", "+8.5 (FF), +14.2 (SS)", "0", "0", "n/a", "top-signoff"
+   "flat-64", "8cfd518", "both", "flat timing by hand on route-64's databases (shift passes, func -7.0 ps at SS on 3 endpoints)", "-7.0 (flat, func)", "-14.5", "+5.2 (FF, flat)", "n/a", "n/a", "n/a", "top-signoff"
+   "route-65", "34c6253, a copy of route-63's build folder", "lq_bank", "ECO, GDS and views again (byte for byte as route-63's), whole sign-off run (PASS)", "+9.1 (func), 0.0 in shift at the lockup latches", "0", "+2.6 (FF), +6.3 (SS)", "0", "0", "3,871", "top-signoff"
+   "route-65", "34c6253, a copy of route-63's build folder", "mangalore_lq", "ECO with every path repaired to 50 ps, GDS, whole sign-off run (PASS)", "+35.8 (func), +52.3 (shift)", "0", "+8.5 (FF), +14.5 (SS)", "0", "0", "2,344", "top-signoff"
+   "targets-65", "34c6253", "both", "target scripts with flat timing in route-65, all seven passing", "+8.3 (flat, func), 0.0 (flat, shift, lockup latches)", "0", "+5.1 (FF, flat)", "n/a", "n/a", "n/a", "top-signoff"

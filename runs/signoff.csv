@@ -25,16 +25,16 @@ mangalore_lq,bench_searches_per_cycle,3
 mangalore_lq,bench_violation_latency_cycles,8
 mangalore_lq,bench_workload_end_ns,5846
 mangalore_lq,bench_workload_start_ns,846
-mangalore_lq,cell_area_um2,2343.57
+mangalore_lq,cell_area_um2,2343.68
 mangalore_lq,core_area_um2,58792.5
 mangalore_lq,die_area_um2,59937.6
 mangalore_lq,excepted_endpoints,1980
 mangalore_lq,exceptions,18
-mangalore_lq,hold_slack_ns,0.008502
+mangalore_lq,hold_slack_ns,0.008472
 mangalore_lq,max_delays_ns,1.25
 mangalore_lq,period_ns,1.25
-mangalore_lq,power_mw,64.4162
-mangalore_lq,setup_slack_ns,0.034374
+mangalore_lq,power_mw,64.4237
+mangalore_lq,setup_slack_ns,0.035826
 mangalore_lq,synth_cells,12918
 mangalore_lq,timed_endpoints,27202
-mangalore_lq,wire_length_um,277456
+mangalore_lq,wire_length_um,277469
