@@ -197,7 +197,7 @@ endpoints, the search-key clock gates of bank 3 behind ``u_fanout.pr_line[26]``.
 On that path the stage after ``wire10355``, which drives both
 ``u_bank3/pr1_line[4]`` (through ``place5813``) and ``u_bank2/pr1_line[4]``,
 took 116.9 ps against route-63's 109.5 ps, and its load rose from 25.3 fF to
-25.6 fF: the net was routed again in the ECO, which also put
+25.6 fF: its wiring changed in the ECO's detailed route, which also put
 ``u_bank2/pr1_line[4]`` over its slew limit. Which change of the ECO freed
 that net was not traced. The top's sign-off read the func path at +26.7 ps,
 33.7 ps above flat timing, about what the views leave on the clock-gate class
