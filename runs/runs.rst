@@ -112,3 +112,4 @@ reached. The record of each run is beside this page.
    "route-65", "34c6253, a copy of route-63's build folder", "lq_bank", "ECO, GDS and views again (byte for byte as route-63's), whole sign-off run (PASS)", "+9.1 (func), 0.0 in shift at the lockup latches", "0", "+2.6 (FF), +6.3 (SS)", "0", "0", "3,871", "top-signoff"
    "route-65", "34c6253, a copy of route-63's build folder", "mangalore_lq", "ECO with every path repaired to 50 ps, GDS, whole sign-off run (PASS)", "+35.8 (func), +52.3 (shift)", "0", "+8.5 (FF), +14.5 (SS)", "0", "0", "2,344", "top-signoff"
    "targets-65", "34c6253", "both", "target scripts with flat timing in route-65, all seven passing", "+8.3 (flat, func), 0.0 (flat, shift, lockup latches)", "0", "+5.1 (FF, flat)", "n/a", "n/a", "n/a", "top-signoff"
+   "ci-30", "bd3448e", "both", ".ci/run in a fresh clone with an empty HOME, make ci 11 passed", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "top-signoff"
